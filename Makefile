@@ -1,0 +1,14 @@
+# Methone-RRE implementation. Results go to build/, which should be a link to a cache folder.
+BUILD ?= build
+NPROC ?= 4
+
+.PHONY: all help
+all: views
+
+include tools/tools.mk
+include flow/flow.mk
+include tb/bench.mk
+include formal/model.mk
+
+help:
+	@echo "make sim | model | synth | place | route | views | signoff | ci"

@@ -1,0 +1,532 @@
+Methone-RRE interface
+=====================
+
+Methone-RRE watches the request headers that peers send to memory homed on
+this GPU, counts remote reads per page, and grants pages that peers mostly read
+as replicas in the peers' own memory. A write to a replicated page is held in a
+pending-write table until every other sharer has acknowledged an invalidation.
+This note gives everything that is seen at the engine's ports and registers. A
+testbench can be written from it alone.
+
+Every port is valid/ready on ``clk`` unless noted. A transfer happens on a
+rising edge of its clock at which both valid and ready are high. A source holds
+valid and data stable until the transfer. The engine never makes valid depend
+on ready.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 900 MHz (1,111 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, held at least three ``ring_clk`` periods
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``link_req0_valid``, ``_ready``, ``_data``
+     - in
+     - 128
+     - clk
+     - request headers from the link layer, port 0
+   * - ``link_req1_valid``, ``_ready``, ``_data``
+     - in
+     - 128
+     - clk
+     - request headers, port 1
+   * - ``link_rsp0_valid``, ``_ready``, ``_data``
+     - out
+     - 96
+     - clk
+     - responses to requests taken on port 0
+   * - ``link_rsp1_valid``, ``_ready``, ``_data``
+     - out
+     - 96
+     - clk
+     - responses to requests taken on port 1
+   * - ``link_inv_valid``, ``_ready``, ``_data``, ``_peer_mask``
+     - out
+     - 96, 8
+     - clk
+     - invalidations, one peer each (one-hot mask)
+   * - ``link_ack_valid``, ``_ready``, ``_data``
+     - in
+     - 48
+     - clk
+     - acknowledgments of invalidations
+   * - ``hub_notice_valid``, ``_ready``, ``_data``
+     - in
+     - 64
+     - clk
+     - local write notices from the memory hub
+   * - ``hub_release_valid``, ``_ready``, ``_data``
+     - out
+     - 64
+     - clk
+     - write releases to the memory hub
+   * - ``ring_in_valid``, ``_ready``, ``_data``
+     - in
+     - 16
+     - ring_clk
+     - register ring, upstream
+   * - ``ring_out_valid``, ``_ready``, ``_data``
+     - out
+     - 16
+     - ring_clk
+     - register ring, downstream
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     -
+     - scan shift enable and test mode, 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20, 20
+     -
+     - scan chains
+
+Addresses and pages
+-------------------
+
+Addresses are 48 bits and pages are 64 KiB, so the page number is
+``addr[47:16]``. The page number is split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Page bits
+     - Use
+   * - slice
+     - [2:0]
+     - one of eight slices
+   * - set
+     - [10:3]
+     - 256 sets per slice
+   * - tag
+     - [31:11]
+     - 21 bits, stored per way
+
+Each slice holds 256 sets of 4 ways in a read-count filter and in a replica
+directory, so 1,024 pages each. The filter replaces the way with the lowest
+count, an invalid way first and the lowest way number among equals. The
+directory allocates the lowest invalid way.
+
+Messages
+--------
+
+Reserved bits are driven 0 by the engine and ignored on input.
+
+Request header (``link_req*_data``, 128 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [3:0]
+     - opcode
+   * - [10:8]
+     - requesting peer, 0 to 7
+   * - [31:16]
+     - transaction tag
+   * - [79:32]
+     - address[47:0]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Class
+   * - 1
+     - READ
+     - read
+   * - 2
+     - WRITE
+     - write
+   * - 3
+     - WRITE_PARTIAL
+     - write
+   * - 4
+     - ATOMIC
+     - write
+   * - any other
+     -
+     - unknown: answered ERROR, no state change
+
+Response (``link_rsp*_data``, 96 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [3:0]
+     - code
+   * - [10:8]
+     - peer of the request
+   * - [31:16]
+     - tag of the request
+   * - [63:32]
+     - page of the request
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 1
+     - READ_HOME
+     - read served from home memory, no replica
+   * - 2
+     - REPLICA
+     - the peer already holds a replica and may read it
+   * - 3
+     - REPLICA_GRANT
+     - the peer is granted a replica and is recorded as a sharer
+   * - 4
+     - WRITE_DONE
+     - the write may proceed, every other sharer has been invalidated
+   * - 15
+     - ERROR
+     - unknown opcode
+
+Invalidation (``link_inv_data``, 96 bits) and acknowledgment
+(``link_ack_data``, 48 bits) share one layout. The acknowledgment returns the
+fields of its invalidation with the acknowledging peer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:0]
+     - page
+   * - [34:32]
+     - collapse number, slice
+   * - [38:35]
+     - collapse number, pending-write entry
+   * - [41:39]
+     - peer invalidated, or peer acknowledging
+   * - [43:42]
+     - reset epoch (register RESET_EPOCH)
+
+``link_inv_peer_mask`` is one-hot and equals ``1 << data[41:39]``.
+
+Hub notice (``hub_notice_data``) and hub release (``hub_release_data``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Notice
+     - Release
+   * - [47:0]
+     - address[47:0]
+     - [31:0] page, [47:32] zero
+   * - [63:48]
+     - hub tag
+     - hub tag of the notice
+
+Normal operation
+----------------
+
+Peer read
+~~~~~~~~~
+
+The slice looks the page up in both structures.
+
+- If the directory holds the page SHARED and the peer's sharer bit is set, the
+  response is REPLICA and no state changes.
+- Otherwise the filter count is raised by one, saturating at 255. An absent
+  page is allocated with count 1, age 0.
+- The response is REPLICA_GRANT if the new count is at least THRESHOLD, the
+  age is 0, the page is not COLLAPSING, and the directory holds the page SHARED
+  or has a free way in the set. The peer's sharer bit is set, and a new entry
+  starts SHARED with that peer alone.
+- Otherwise the response is READ_HOME.
+
+A full directory set refuses grants until a collapse frees a way. Pages leave
+the directory only through a write.
+
+Write
+~~~~~
+
+Opcodes WRITE, WRITE_PARTIAL and ATOMIC from a peer, and every hub notice, are
+writes. The writer is the requesting peer, or the hub, which is never a sharer.
+
+1. The filter age of the page is set to 3. An absent page is allocated with
+   count 0, age 3.
+2. Every write takes a pending-write entry. While an older write to the same
+   page holds an entry, the new write waits in its entry and changes nothing
+   else.
+3. If the page is SHARED with any peer other than the writer, the directory
+   entry becomes COLLAPSING and a collapse starts (below).
+4. Otherwise the write completes at once. The new sharer vector is the old one
+   restricted to the writer, and the entry becomes INVALID when that is empty.
+   The response is WRITE_DONE, or a hub release.
+5. The entry is freed when that WRITE_DONE or hub release completes its
+   handshake at the engine's port. Then the oldest write waiting on the same
+   page is looked up again, ahead of new requests.
+
+Collapse
+~~~~~~~~
+
+The slice sends a collapse request (page, the sharers other than the writer,
+slice and entry) to the ordering unit. It first waits until every response that
+it issued before the collapse decision has completed its handshake at a link
+port, so that no invalidation can overtake an earlier REPLICA,
+REPLICA_GRANT or WRITE_DONE to the same peer. Responses issued after the
+decision are not waited for.
+
+The ordering unit takes collapses in arrival order. It sends one invalidation
+per sharer in ascending peer order. A peer's bit becomes pending when its
+invalidation completes the handshake. An acknowledgment clears its peer's
+pending bit. When no invalidation is left to send and no bit is pending, the
+unit sends a release to the slice.
+
+The release enters the slice's lookup pipeline as a read-modify-write of the
+directory ahead of new requests. The new sharer vector is the old one
+restricted to the writer. The entry is SHARED with the writer alone if the
+writer held a replica, else INVALID. The response is WRITE_DONE, or a hub
+release, and step 5 above follows.
+
+An acknowledgment is dropped, counted in STRAY_ACKS and flagged in ERROR[0]
+when no collapse is open under its slice and entry, its page differs, its epoch
+is not RESET_EPOCH, or its peer's bit is not pending. A dropped acknowledgment
+changes nothing else. ``link_ack_ready`` is high whenever the core is out of
+reset and initialised.
+
+Unknown opcode
+~~~~~~~~~~~~~~
+
+The request is answered ERROR on its port, sets ERROR[1], and changes no table.
+
+Ordering
+--------
+
+These rules hold at the engine's ports. An order not listed is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - two writes to one page, accepted in different cycles, on any ports
+       (link 0, link 1, hub)
+     - they complete (WRITE_DONE or hub release handshake) in acceptance order
+   * - two writes to one page accepted in the same cycle on different ports
+     - either order
+   * - writes to different pages
+     - any order
+   * - a read and a write to one page
+     - the read is never held by the write. It sees the directory before or
+       after the write's lookup, never a half-done state
+   * - a read of a COLLAPSING page
+     - READ_HOME, and no grant, even from a sharer
+   * - a grant and a later collapse of its page
+     - the grant completes its handshake before the first invalidation is
+       offered. The link layer must deliver to each peer in handshake order
+       across the response and invalidation ports
+   * - a REPLICA or WRITE_DONE and a later collapse of its page
+     - as for a grant
+   * - a release and a lookup of the same set
+     - each sees the other's directory update, through the one-entry bypass
+   * - a full pending-write table
+     - the slice takes no new request. Releases and replays still run, so the
+       table always drains. Requests for other slices flow on, unless an older
+       write for the full slice is buffered on another port (next row)
+   * - a request for a busy slice and later writes for other slices on the
+       same port
+     - each port may issue either of its two oldest requests. A write is never
+       issued to a slice while any port buffers an older write for it
+   * - a duplicate or stray acknowledgment
+     - dropped, counted and flagged. No release results from it
+
+Every link request gets exactly one response, on the port that carried it.
+Every hub notice gets exactly one hub release.
+
+Latency
+-------
+
+Edge 0 is the edge at which a write is accepted at its port. With every slice
+idle, ``link_inv_ready`` high and no other traffic, the first invalidation of
+the write's collapse completes its handshake by edge 12.
+
+When the sensor's droop alarm rises, no link request is accepted after the
+sixth rising edge of ``clk`` that follows. Hub notices are not stalled. The stall lasts while the synchronised
+alarm is high and DROOP_HOLD cycles after it falls.
+
+Each slice takes one lookup every two cycles, so over uniformly interleaved
+pages, with every output ready, the engine takes two requests per cycle.
+
+Registers
+---------
+
+The ring addresses nodes by position. A packet is two flits: a header and a
+data flit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - [15:12]
+     - hops: 0 addresses this node
+   * - [11]
+     - write (1) or read (0)
+   * - [10]
+     - response
+   * - [9:8]
+     - status in a response: 0 OK, 1 ERROR
+   * - [7:0]
+     - register address
+
+A request with hops other than 0 is passed on with hops lowered by one. A
+request with hops 0 is executed, and the node sends a response packet in its
+place: the same header with response set, hops 0 and the status, then a data
+flit that holds the read data, the data as written, or 0 after an error.
+Responses pass through unchanged. The node passes packets in order and keeps
+the two flits of a packet together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Domain
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ID
+     - ring
+     - RO
+     - 0x4D52
+     - block identity
+   * - 0x01
+     - SENSOR_CFG
+     - ring
+     - RW
+     - 0x00
+     - [7:0] sensor configuration
+   * - 0x02
+     - SENSOR_CODE
+     - ring
+     - RO
+     -
+     - [11:0] latest sensor code
+   * - 0x03
+     - RESET_EPOCH
+     - ring
+     - RO
+     - 0
+     - [1:0] core resets seen since the ring reset, modulo 4
+   * - 0x10
+     - THRESHOLD
+     - core
+     - RW
+     - 4
+     - [7:0] read count that grants a replica
+   * - 0x11
+     - AGE_INTERVAL
+     - core
+     - RW
+     - 64
+     - [15:0] cycles between aging sweep visits, 0 stops aging
+   * - 0x12
+     - DROOP_HOLD
+     - core
+     - RW
+     - 16
+     - [7:0] stall cycles after the alarm falls
+   * - 0x13
+     - STATUS
+     - core
+     - RO
+     - 0
+     - [0] every slice initialised, [1] droop stall active
+   * - 0x14
+     - ERROR
+     - core
+     - W1C
+     - 0
+     - [0] stray acknowledgment, [1] unknown opcode
+   * - 0x15
+     - STRAY_ACKS
+     - core
+     - RO, write clears
+     - 0
+     - [15:0] dropped acknowledgments, saturating
+
+Unused bits read 0. Any other address answers ERROR. A core register answers
+ERROR while the core is in reset, and an access outstanding when the core reset
+arrives answers ERROR. The ring keeps moving during either reset, except that
+``ring_in_ready`` is low while ``ring_rst_n`` is low.
+
+Aging
+~~~~~
+
+The write age is lowered by one by a sweep that visits one set every
+AGE_INTERVAL cycles, in a lookup slot that no request needs. Under full load a
+visit waits for a free slot, which only delays grants. A page is recently
+written while its age is not 0.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - every core register and table returns to reset. Then each slice writes
+       every set invalid (256 lookup slots, about 512 cycles). The link,
+       hub and acknowledgment ports stay not ready until every slice is done,
+       and the output ports stay not valid. Every replica record is lost, so
+       the system must drop this GPU's replicas. RESET_EPOCH advances by one
+   * - ``ring_rst_n`` alone
+     - the ring side and SENSOR_CFG return to reset. Core registers keep their
+       values. Core traffic goes on
+   * - both
+     - as both rows
+
+Acknowledgments whose invalidations left before a core reset carry the old
+epoch and are dropped as stray. RESET_EPOCH is two bits, so the system must
+still discard acknowledgments older than three core resets, and those in flight
+across a ring reset taken together with a core reset.
+
+The ring-to-core handshake survives either reset alone without a phantom or
+repeated access. No port accepts a transfer while the logic behind it is in
+reset. The first transfer accepted after a reset is served normally.
+
+Test modes
+----------
+
+With ``scan_mode`` 1 and ``scan_en`` 1 every chain shifts one bit per clock
+from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 15 are in the slices (slice
+k owns 2k and 2k+1), chains 16 to 18 in the top's core logic, and chain 19 in
+the ring side. Leaving shift needs both resets.

@@ -1,0 +1,7 @@
+// Values that the testbench gives the sensor model.
+package sensor_stim_pkg;
+
+  logic       droop_alarm = 1'b0;
+  logic [11:0] code = 12'h000;
+
+endpackage
