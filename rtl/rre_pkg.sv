@@ -2,7 +2,7 @@
 package rre_pkg;
 
   // SIZES
-  localparam int PW_ENTRIES_DEFAULT = 8;
+  localparam int PW_ENTRIES_DEFAULT = 12;   // set at the first synthesis, range 4 to 12
   localparam int ENTRY_BITS = 4;          // up to 12 pending-write entries
   localparam int PAGE_BITS = 32;
   localparam int SPAGE_BITS = 29;         // page[31:3] as seen by a slice
