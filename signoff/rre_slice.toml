@@ -1,0 +1,41 @@
+include = "signoff/rre_slice.limits.toml"
+design = "designs/rre_slice.json"
+
+[files]
+synth = "build/rre_slice/synth/synth.v"
+def = "build/rre_slice/final/final.def"
+gds = "build/rre_slice/final/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rre_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rre_slice.sdc"]
+
+# PORT BUDGETS
+# Every port is registered on both sides of the boundary, and the slice keeps 40% of the period.
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops and stitches the chains after placement, and scan_en is 0 in functional use"
