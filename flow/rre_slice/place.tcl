@@ -1,0 +1,28 @@
+source [file dirname [info script]]/../common/stage.tcl
+open_stage scan_stitch
+
+# INPUT BUFFERS
+# Every input reaches the logic through a buffer of its own, so that the top
+# drives one known pin per port.
+buffer_ports -inputs
+
+# ELECTRICAL REPAIR
+# scan_en reaches every flop and clock gate, and gets its buffer tree here.
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
+# LEGAL PLACEMENT AND SETUP REPAIR
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement
+
+estimate_parasitics -placement
+report_stage place
+save_stage place
+write_def $build_dir/place/placed.def
