@@ -1,0 +1,354 @@
+source [file dirname [info script]]/../common/stage.tcl
+open_netlist
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+proc um {dbu} { return [ord::dbu_to_microns $dbu] }
+proc dbu {um} { return [ord::microns_to_dbu $um] }
+
+# MACROS
+set slices [dict create]
+set sensors {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $slice_master && [regexp {_(\d+)$} [$inst getName] -> index]} {
+        dict set slices $index $inst
+    } elseif {$master eq $sensor_master} {
+        lappend sensors $inst
+    }
+}
+if {[lsort -integer [dict keys $slices]] ne {0 1 2 3 4 5 6 7} || [llength $sensors] != 1} {
+    error "the netlist must hold u_slice_0 to u_slice_7 and one sensor: slices [dict keys $slices], sensors [llength $sensors]"
+}
+set sensor [lindex $sensors 0]
+
+set slice_cell [[dict get $slices 0] getMaster]
+set slice_width [um [$slice_cell getWidth]]
+set slice_height [um [$slice_cell getHeight]]
+set sensor_width [um [[$sensor getMaster] getWidth]]
+set sensor_height [um [[$sensor getMaster] getHeight]]
+
+# MARGINS
+set channel 4.0          ;# between slice rows, and between the columns' SRAM edges
+set edge_margin 4.0      ;# north edge to row 3, and the least south margin
+set bus_use 0.7          ;# share of the tracks that the buses may take
+set sensor_x_share 0.6
+set sensor_y_share 0.4
+set site_width 0.054
+set row_height 0.270
+set core_margin [expr {4 * $row_height}]
+
+# BUS COLUMNS
+# Slices with an even index stand R0 in the west column and face a bus column at the west
+# edge. Odd ones stand MY in the east column, so their pin edge faces a bus column at the east
+# edge and their SRAM edge faces the west column's SRAMs across the 4 um channel. Each bus
+# column is sized for its widest cut, at the north edge of the sensor row, where it carries
+# every pin net of the three slices above. A net shared by those slices (scan enable,
+# configuration) is one wire, and the clock is left out. The wires run on M3, M5 and M7 at
+# 70% of their tracks (64.24 tracks per um): 879 wires in the west column and 887 in the east
+# need 19.5 and 19.7 um, so both columns are 20 um, core margin included.
+set clock_nets {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_nets [get_full_name [get_nets -of_objects $source]]
+    }
+}
+proc hub_side {iterm} {
+    set name [[$iterm getMTerm] getName]
+    foreach pattern $::hub_side_pins {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+proc slice_nets {indices side} {
+    set nets [dict create]
+    foreach index $indices {
+        foreach iterm [[dict get $::slices $index] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in $::clock_nets} continue
+            if {$side eq "hub" && ![hub_side $iterm]} continue
+            if {$side eq "link" && ([hub_side $iterm] || [llength [$net getBTerms]])} continue
+            dict set nets [$net getName] 1
+        }
+    }
+    return [dict keys $nets]
+}
+set tracks_per_um 0.0
+foreach layer {M3 M5 M7} {
+    set tracks_per_um [expr {$tracks_per_um + 1.0 / [um [[$tech findLayer $layer] getPitch]]}]
+}
+set west_wires [llength [slice_nets {2 4 6} all]]
+set east_wires [llength [slice_nets {3 5 7} all]]
+set west_width [expr {ceil($west_wires / ($bus_use * $tracks_per_um))}]
+set east_width [expr {ceil($east_wires / ($bus_use * $tracks_per_um))}]
+
+# CROSSING BAND
+# Link ingress, merges and the ordering unit sit west of the sensor and the hub interface east
+# of it, so the link-side nets of the east column and the hub-side nets of the west column pass
+# the sensor's halo. No slice lets a top wire through on M2 to M6, so they pass in the band
+# between the halo and row 0, on M4 and M6 at the same share of the tracks (36.46 per um). M2
+# is left to the cells in that band. Nets from ports (scan) enter from the north edge and do
+# not cross. 1,062 nets cross, which needs a band of 42 um.
+set horizontal_tracks_per_um 0.0
+foreach layer {M4 M6} {
+    set horizontal_tracks_per_um [expr {$horizontal_tracks_per_um + 1.0 / [um [[$tech findLayer $layer] getPitch]]}]
+}
+set crossing [dict create]
+foreach net [concat [slice_nets {0 2 4 6} hub] [slice_nets {1 3 5 7} link]] {
+    dict set crossing $net 1
+}
+set crossing_wires [dict size $crossing]
+set band [expr {max($sensor_clearance, ceil($crossing_wires / ($bus_use * $horizontal_tracks_per_um)))}]
+
+# OUTLINE
+# Row 0 lies south of the sensor row and rows 1 to 3 north of it. With H the slice height
+# (90.72 um), k the sensor's half height with its halo (20 um), c the clearance (3 um), e the
+# north margin and ch the channel (4 um each), let A be the height from the south edge to the
+# foot of row 1, less H (the south margin and the sensor row together). The die is then
+# A + 4H + 2ch + e tall with the sensor centre at 40% of it, and the halo keeps c from row 1
+# when
+#   0.6 A >= 0.4 (4H + 2ch + e) - H + k + c,  so A >= 137.05 um and the die is 511.93 um tall.
+# Any A past that only makes the die taller, so A is that least value. The sensor row needs the
+# halo, c above it and the crossing band below it, 2k + c + 42 = 85 um. The rest of A, 52 um, is
+# the south margin under row 0, where no wire and no cell goes. Slack there costs least: it
+# keeps row 0 next to the logic, and the sensor row and every path north of it are the same as
+# with any other split. The die is then 251.36 x 511.93 um, 2.04 times as tall as wide.
+set halo_half [expr {$sensor_height / 2 + $sensor_halo}]
+set stack_north [expr {3 * $slice_height + 2 * $channel + $edge_margin}]
+set least_a [expr {($sensor_y_share * ($slice_height + $stack_north) - $slice_height + $halo_half + $sensor_clearance) \
+    / (1 - $sensor_y_share)}]
+set sensor_row [expr {2 * $halo_half + $sensor_clearance + $band}]
+set south_margin [expr {max($edge_margin, $least_a - $sensor_row)}]
+set die_width [expr {$west_width + 2 * $slice_width + $channel + $east_width}]
+set die_height [expr {$south_margin + $sensor_row + 4 * $slice_height + 2 * $channel + $edge_margin}]
+
+# Round the core to whole sites and rows. The die only grows, and what it gains in height goes
+# to the sensor row, which widens both of the halo's gaps.
+set core_width [expr {ceil(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
+set core_height [expr {ceil(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
+set sensor_row [expr {$sensor_row + $core_height + 2 * $core_margin - $die_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# SLICES
+# Origins snap to the site grid in x and to the M4 tracks in y, which puts every slice pin on a
+# track in either orientation. The slice is a whole number of sites wide, so a mirrored copy
+# keeps its edges on the site grid too. Rows north of the sensor snap up and row 0 snaps down,
+# so that no rounding eats into the sensor's clearance.
+proc snap {value step how} { return [expr {[::tcl::mathfunc::$how [expr {$value / $step}]] * $step}] }
+set m4 [$tech findLayer M4]
+set m4_pitch [um [$m4 getPitch]]
+set column_x [list $west_width [expr {$west_width + $slice_width + $channel}]]
+set row_y [list $south_margin]
+set y [expr {$south_margin + $slice_height + $sensor_row}]
+foreach row {1 2 3} {
+    lappend row_y $y
+    set y [expr {$y + $slice_height + $channel}]
+}
+dict for {index inst} $slices {
+    set row [expr {$index / 2}]
+    set column [expr {$index % 2}]
+    set x [expr {$core_margin + [snap [expr {[lindex $column_x $column] - $core_margin}] $site_width round]}]
+    set y [snap [lindex $row_y $row] $m4_pitch [expr {$row ? "ceil" : "floor"}]]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$column ? "MY" : "R0"}] -exact
+    $inst setPlacementStatus FIRM
+}
+
+# Every signal pin must lie on an M4 track and on the slice edge that faces its bus column.
+set m4_tracks [[$block findTrackGrid $m4] getGridY]
+set m4_origin [lindex $m4_tracks 0]
+set m4_step [expr {[lindex $m4_tracks 1] - $m4_origin}]
+set off_track {}
+dict for {index inst} $slices {
+    set box [$inst getBBox]
+    set edge [expr {$index % 2 ? [$box xMax] : [$box xMin]}]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        if {($centre - $m4_origin) % $m4_step || ($edge != [$pin xMin] && $edge != [$pin xMax])} {
+            lappend off_track "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {$off_track ne {}} {
+    error "[llength $off_track] slice pins off the M4 tracks or off the bus edge, such as [lrange $off_track 0 3]"
+}
+
+# SENSOR AND HALO
+# The origin snaps to the M7 tracks in x and the M4 tracks in y, which puts the sensor's supply
+# and signal pins on tracks. The centre moves by 32 nm at most.
+set track_x [um [[$tech findLayer M7] getPitch]]
+set sensor_x [snap [expr {$sensor_x_share * $die_width - $sensor_width / 2}] $track_x round]
+set sensor_y [snap [expr {$sensor_y_share * $die_height - $sensor_height / 2}] $m4_pitch round]
+place_macro -macro_name [$sensor getName] -location [list $sensor_x $sensor_y] -orientation R0 -exact
+$sensor setPlacementStatus FIRM
+
+set sensor_box [$sensor getBBox]
+set halo_dbu [dbu $sensor_halo]
+set halo_box [list [expr {[$sensor_box xMin] - $halo_dbu}] [expr {[$sensor_box yMin] - $halo_dbu}] \
+                   [expr {[$sensor_box xMax] + $halo_dbu}] [expr {[$sensor_box yMax] + $halo_dbu}]]
+odb::dbBlockage_create $block {*}$halo_box
+
+# The rows stop one row short of the halo, since a rail that ends within spacing of the
+# halo's obstructions is cut off from the grid.
+set row_halo [dbu [expr {$sensor_halo + $row_height}]]
+odb::dbBox_create $sensor $row_halo $row_halo $row_halo $row_halo
+
+# No wire below M8 crosses the halo, supply straps included. The sensor's signal pins sit on its
+# west edge, so the west side of the halo keeps a corridor as tall as the pins, open on their
+# layer and the ones next to it. The corridor ends at the sensor's obstruction, so no other net
+# can pass through it.
+set pin_low [$sensor_box yMax]
+set pin_high [$sensor_box yMin]
+set pin_levels {}
+foreach mterm [[$sensor getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set pin_low [expr {min($pin_low, [$sensor_box yMin] + [$box yMin])}]
+            set pin_high [expr {max($pin_high, [$sensor_box yMin] + [$box yMax])}]
+            lappend pin_levels [[$box getTechLayer] getRoutingLevel]
+        }
+    }
+}
+set corridor_low [expr {$pin_low - [dbu 0.5]}]
+set corridor_high [expr {$pin_high + [dbu 0.5]}]
+set corridor_levels {}
+foreach level [lsort -unique -integer $pin_levels] {
+    lappend corridor_levels [expr {$level - 1}] $level [expr {$level + 1}]
+}
+
+lassign $halo_box hx0 hy0 hx1 hy1
+set sx0 [$sensor_box xMin]
+set sy0 [$sensor_box yMin]
+set sx1 [$sensor_box xMax]
+set sy1 [$sensor_box yMax]
+foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level < 1 || $level > 7} continue
+    set pieces [list [list $hx0 $hy0 $hx1 $sy0] [list $hx0 $sy1 $hx1 $hy1] [list $sx1 $sy0 $hx1 $sy1]]
+    if {$level in $corridor_levels} {
+        lappend pieces [list $hx0 $sy0 $sx0 $corridor_low] [list $hx0 $corridor_high $sx0 $sy1]
+    } else {
+        lappend pieces [list $hx0 $sy0 $sx0 $sy1]
+    }
+    foreach piece $pieces {
+        odb::dbObstruction_create $block $layer {*}$piece
+    }
+}
+
+# ROWS AND TAPS
+# The sensor's instance halo cuts the rows around it, and the slices keep the usual 2 um, which
+# also leaves no row in the channel between the columns.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 2 -halo_width_y 2
+
+# CLEARANCES
+set sensor_row_low [um [[[dict get $slices 0] getBBox] yMax]]
+set sensor_row_high [um [[[dict get $slices 2] getBBox] yMin]]
+set west_edge [um [[[dict get $slices 0] getBBox] xMin]]
+set east_edge [um [[[dict get $slices 1] getBBox] xMax]]
+set middle_channel [um [expr {[[[dict get $slices 1] getBBox] xMin] - [[[dict get $slices 0] getBBox] xMax]}]]
+set below [expr {[um $hy0] - $sensor_row_low}]
+set above [expr {$sensor_row_high - [um $hy1]}]
+# The sensor's snap to the M4 tracks may take up to half a pitch from the band.
+if {$above < $sensor_clearance || $below < $band - $m4_pitch / 2} {
+    error [format "sensor halo clears row 0 by %.3f um (band %.0f) and row 1 by %.3f um (at least %.1f)" \
+        $below $band $above $sensor_clearance]
+}
+
+# RING NODE
+# The ring side of the ring node is fenced at the north end of the west column, beside its
+# pins. Its core registers stay free, since they are written from the core logic in the sensor
+# row and their counters would otherwise cross the die in one cycle.
+set ring_cells {}
+set ring_area 0.0
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match u_ring_node/* $name] || [string match u_ring_node/u_core_regs/* $name]} continue
+    lappend ring_cells $inst
+    set master [$inst getMaster]
+    set ring_area [expr {$ring_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+if {$ring_cells eq {}} {
+    error "no cell of the ring node u_ring_node found"
+}
+set ring_height [expr {min(60.0, max(10.0, ceil(2 * $ring_area / ($west_edge - $core_margin))))}]
+set ring_low [expr {$die_height - $core_margin - $ring_height}]
+set ring_region [odb::dbRegion_create $block ring_node]
+odb::dbBox_create $ring_region [dbu $core_margin] [dbu $ring_low] [dbu $west_edge] [dbu [expr {$die_height - $core_margin}]]
+set ring_group [odb::dbGroup_create $ring_region ring_node]
+foreach inst $ring_cells {
+    $ring_group addInst $inst
+}
+
+# BUS COLUMNS AND SOUTH MARGIN STAY CLEAR
+# Soft blockages keep logic out of the columns beside the slice rows and out of the margin
+# under row 0, and leave their rows to the repeaters of the buses. All of the top's logic but
+# the ring side of the ring node is then placed in the sensor row.
+set core_top [expr {$die_height - $core_margin}]
+set core_east [expr {$die_width - $core_margin}]
+foreach area [list \
+    [list $core_margin $sensor_row_high $west_edge $ring_low] \
+    [list $core_margin $south_margin $west_edge $sensor_row_low] \
+    [list $east_edge $sensor_row_high $core_east $core_top] \
+    [list $east_edge $south_margin $core_east $sensor_row_low] \
+    [list $core_margin $core_margin $core_east $south_margin]] {
+    [odb::dbBlockage_create $block {*}[lmap value $area {dbu $value}]] setSoft
+}
+
+# PINS
+# Each slice's scan bits and the ring chain's go over the west or east column that carries
+# them, and the three core chains of the top go east.
+set west_scan {scan_en scan_mode scan_in[19] scan_out[19]}
+set east_scan {}
+for {set bit 0} {$bit < 19} {incr bit} {
+    if {$bit < 16 && ($bit / 2) % 2 == 0} {
+        lappend west_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
+    } else {
+        lappend east_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+}
+set groups [list \
+    link_* [list left:${sensor_row_low}-${sensor_row_high}] \
+    hub_* [list right:${sensor_row_low}-${sensor_row_high}] \
+    [concat {clk rst_n ring_clk ring_rst_n ring_in_* ring_out_*} $west_scan] [list top:[expr {$core_margin + 1}]-[expr {$west_edge - 1}]] \
+    $east_scan [list top:[expr {$east_edge + 1}]-[expr {$core_east - 1}]]]
+set placed {}
+foreach {patterns region} $groups {
+    set ports [get_ports $patterns]
+    set_io_pin_constraint -pin_names $ports -region $region
+    lappend placed {*}[lmap port $ports {get_full_name $port}]
+}
+set loose [lmap port [get_ports *] {
+    if {[get_full_name $port] in $placed} continue
+    get_full_name $port
+}]
+if {$loose ne ""} {
+    error "ports in no pin group: [lrange $loose 0 9]"
+}
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2
+
+# RECORD
+puts [format "bus columns: west %d wires, %.0f um; east %d wires, %.0f um; %.2f tracks/um on M3, M5 and M7" \
+    $west_wires $west_width $east_wires $east_width $tracks_per_um]
+puts [format "crossing band: %d wires, %.0f um at %.2f tracks/um on M4 and M6" \
+    $crossing_wires $band $horizontal_tracks_per_um]
+puts [format "least south margin and sensor row %.3f um, sensor row %.3f um, south margin %.3f um" \
+    $least_a $sensor_row $south_margin]
+puts [format "slice %.3f x %.3f um, channels %.3f um between columns and %.1f um between rows" \
+    $slice_width $slice_height $middle_channel $channel]
+puts [format "sensor row %.3f to %.3f um, die %.3f x %.3f um, height/width %.2f" \
+    $sensor_row_low $sensor_row_high $die_width $die_height [expr {$die_height / $die_width}]]
+puts [format "sensor at (%.3f, %.3f), halo to row 0 %.3f um, to row 1 %.3f um" \
+    [expr {$sensor_x + $sensor_width / 2}] [expr {$sensor_y + $sensor_height / 2}] $below $above]
+puts [format "ring node fence %.1f um tall, %.0f um2 of cells" $ring_height $ring_area]
+
+save_stage floorplan
+write_def $build_dir/floorplan/floorplan.def
