@@ -1,0 +1,59 @@
+Runs
+====
+
+One row for each run that decided something. Setup figures are at SS and
+hold at FF unless noted. Each run has a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - r01
+     - edbdefa
+     - both
+     - synthesis
+     - met (estimate)
+     -
+     -
+     -
+     -
+     - 8,135 / 27,724 cells
+   * - r02
+     - edbdefa
+     - rre_slice (8 entries)
+     - detailed route
+     - +54.6 ps (placed)
+     - 0
+     -
+     - 0
+     - 0
+     - 99.8 x 90.7 um
+   * - r03
+     - f7328d1
+     - methone_rre (stand-in slices)
+     - placement
+     - -24.9 ps
+     - -79 ps
+     - +1.8 ps (SS)
+     - 9 (trial)
+     -
+     - 243.6 x 530.3 um
+   * - r04
+     - 309c31b
+     - rre_slice
+     - GDS, sign-off timing, layout, decks
+     - +31.1 ps
+     - 0
+     - +9.0 ps
+     - 0
+     - 0
+     - 105.4 x 90.7 um, 11,684 cells
