@@ -263,8 +263,9 @@ The slice looks the page up in both structures.
 - Otherwise the filter count is raised by one, saturating at 255. An absent
   page is allocated with count 1, age 0.
 - The response is REPLICA_GRANT if the new count is at least THRESHOLD, the
-  age is 0, the page is not COLLAPSING, and the directory holds the page SHARED
-  or has a free way in the set. The peer's sharer bit is set, and a new entry
+  age is 0, the page is not COLLAPSING, no write to the page holds a
+  pending-write entry, and the directory holds the page SHARED or has a free
+  way in the set. The peer's sharer bit is set, and a new entry
   starts SHARED with that peer alone.
 - Otherwise the response is READ_HOME.
 
@@ -367,6 +368,18 @@ These rules hold at the engine's ports. An order not listed is free.
 
 Every link request gets exactly one response, on the port that carried it.
 Every hub notice gets exactly one hub release.
+
+The engine relies on the system for the following.
+
+- The link layer delivers to each peer in handshake order across the
+  response and invalidation ports, and loses nothing.
+- The link layer and the hub take responses, invalidations and releases
+  without waiting for the engine to take a request.
+- A peer acknowledges every invalidation, even for a page it does not hold,
+  and without waiting for its own requests.
+- A write becomes visible to every read that is looked up after the write's
+  WRITE_DONE or hub release handshake. A peer that writes a page it holds
+  updates its own copy.
 
 Latency
 -------
@@ -514,8 +527,10 @@ Resets
    * - both
      - as both rows
 
-Acknowledgments whose invalidations left before a core reset carry the old
-epoch and are dropped as stray. RESET_EPOCH is two bits, so the system must
+Requests and hub notices accepted before a core reset get no response or
+release. The system retires them, and discards responses that were on the link
+at the reset. Acknowledgments whose invalidations left before a core reset
+carry the old epoch and are dropped as stray. RESET_EPOCH is two bits, so the system must
 still discard acknowledgments older than three core resets, and those in flight
 across a ring reset taken together with a core reset.
 

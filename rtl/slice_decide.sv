@@ -74,8 +74,10 @@ module slice_decide
   assign replica = read && directory_replica;
   assign meets = filter_found ? found_meets : threshold_le_one;
   assign age_zero = filter_found ? found_age_zero : 1'b1;
+  // No grant while a write to the page holds an entry: its completion may still wait at a port
+  // after the write age that blocks grants has been swept back to zero.
   assign grant = read && !directory_replica && meets && age_zero && !directory_collapsing
-                 && (directory_shared || directory_free_any);
+                 && !older_write && (directory_shared || directory_free_any);
 
   // WRITE
   assign wait_older = write && !is_replay && older_write;
