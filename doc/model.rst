@@ -1,9 +1,10 @@
 Protocol models
 ===============
 
-The collapse protocol and the slice lookup pipeline were model-checked before
-their RTL was written. Two Murphi models in ``formal/`` are checked with the
-explicit-state model checker rumur. The messages model covers the exchange
+The collapse protocol and the slice lookup pipeline are model-checked by two
+Murphi models in ``formal/``, with the explicit-state model checker rumur. The
+models were written from the specification beside the RTL, not after it, and
+their findings went back into both. The messages model covers the exchange
 between peers, hub, slice and ordering unit, with the slice as one atomic
 decision maker. The pipeline model runs one slice cycle by cycle with its
 SRAM row, bypass, pending-write table and slot priority. Both use the rules
