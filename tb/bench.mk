@@ -1,0 +1,60 @@
+# TESTBENCH
+
+BENCH_BUILD = $(BUILD)/tb
+BENCH_RUNS = workload latency droop ordering full_table collapse_release ack_errors resets ring_registers \
+  unknown_opcodes random:1 random:7
+
+# The sensor's simulation model replaces its port stub and reads sensor_stim_pkg, which comes first.
+BENCH_SENSOR_MODEL = $(wildcard models/droop_temp_sensor.sv)
+BENCH_RTL = $(filter-out rtl/rre_pkg.sv $(if $(BENCH_SENSOR_MODEL),rtl/droop_temp_sensor.sv),$(sort $(wildcard rtl/*.sv)))
+BENCH_FILES = rtl/rre_pkg.sv tb/sensor_stim_pkg.sv $(BENCH_RTL) models/fakeram_256x64.sv models/fakeram_256x128.sv \
+  $(BENCH_SENSOR_MODEL) $(BENCH_BUILD)/icg_model.sv tb/rre_ref_model.sv tb/methone_rre_tb.sv
+
+# The kit's clock gate has no model in the repository, so runs here use a behavioural one.
+$(BENCH_BUILD)/icg_model.sv:
+	@mkdir -p $(@D)
+	@printf '%s\n' \
+	  'module ICGx1_ASAP7_75t_L (output logic GCLK, input logic ENA, input logic SE, input logic CLK);' \
+	  '  logic enable_latch;' \
+	  '  always_latch if (!CLK) enable_latch = ENA | SE;' \
+	  '  assign GCLK = CLK & enable_latch;' \
+	  'endmodule' > $@
+
+$(BENCH_BUILD)/bench.f: $(BENCH_FILES) tb/bench.mk
+	@printf '%s\n' $(BENCH_FILES) > $@
+
+# A run is TEST or TEST:SEED, given to the bench as +test=TEST +seed=SEED.
+define bench_loop
+	@mkdir -p $(BENCH_BUILD)/logs
+	@status=0; start=$$(date +%s); \
+	for run in $(BENCH_RUNS); do \
+	  args="+test=$${run%%:*}"; \
+	  case $$run in *:*) args="$$args +seed=$${run#*:}";; esac; \
+	  log=$(BENCH_BUILD)/logs/$(1)_$$(echo $$run | tr : _).log; \
+	  $(2) $$args +period_ns=1.111 > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "PASS $$run  $$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	  else \
+	    echo "FAIL $$run  see $$log"; status=1; \
+	  fi; \
+	done; \
+	echo "$(1): all runs took $$(( $$(date +%s) - start )) s"; exit $$status
+endef
+
+$(BENCH_BUILD)/verilator/methone_rre_tb: $(BENCH_FILES)
+	$(BENCH_VERILATOR) $(BENCH_VERILATOR_FLAGS) --top-module methone_rre_tb -Mdir $(BENCH_BUILD)/verilator \
+	  -o methone_rre_tb $(BENCH_FILES) > $(BENCH_BUILD)/verilator_build.log 2>&1 \
+	  || { grep -m 20 '%Error' $(BENCH_BUILD)/verilator_build.log; exit 1; }
+
+.PHONY: sim sim-verilator sim-lint
+sim: $(BENCH_BUILD)/bench.f
+	$(call bench_loop,sim,$(SIM_BENCH) -f $(BENCH_BUILD)/bench.f --top methone_rre_tb)
+
+sim-verilator: $(BENCH_BUILD)/verilator/methone_rre_tb
+	$(call bench_loop,verilator,$(BENCH_BUILD)/verilator/methone_rre_tb +verilator+quiet)
+
+sim-lint: $(BENCH_BUILD)/bench.f
+	$(BENCH_VERILATOR) --lint-only --timing $(BENCH_VERILATOR_TIMESCALE) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module methone_rre_tb $(BENCH_FILES)
+	$(SIM_BENCH) -f $(BENCH_BUILD)/bench.f --top methone_rre_tb --lint-only
