@@ -420,7 +420,9 @@ data flit.
 A request with hops other than 0 is passed on with hops lowered by one. A
 request with hops 0 is executed, and the node sends a response packet in its
 place: the same header with response set, hops 0 and the status, then a data
-flit that holds the read data, the data as written, or 0 after an error.
+flit that holds the register's value after the access (unused bits 0), or 0
+after an error. A write to a read-only register answers OK and changes
+nothing.
 Responses pass through unchanged. The node passes packets in order and keeps
 the two flits of a packet together.
 
@@ -532,7 +534,9 @@ release. The system retires them, and discards responses that were on the link
 at the reset. Acknowledgments whose invalidations left before a core reset
 carry the old epoch and are dropped as stray. RESET_EPOCH is two bits, so the system must
 still discard acknowledgments older than three core resets, and those in flight
-across a ring reset taken together with a core reset.
+across a ring reset taken together with a core reset. The core loads the epoch
+only while it is in reset. After a ring reset alone, RESET_EPOCH reads 0 while
+invalidations carry the core's copy until the next core reset.
 
 The ring-to-core handshake survives either reset alone without a phantom or
 repeated access. No port accepts a transfer while the logic behind it is in
