@@ -38,21 +38,97 @@ set site_width 0.054
 set row_height 0.270
 set core_margin [expr {4 * $row_height}]
 
+# RING NODE CELLS
+# The ring side of the ring node is fenced at the north end of the west column, beside its
+# pins. Its core registers stay free, since they are written from the core logic in the sensor
+# row and their counters would otherwise cross the die in one cycle.
+set ring_cells {}
+set ring_area 0.0
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match u_ring_node/* $name] || [string match u_ring_node/u_core_regs/* $name]} continue
+    lappend ring_cells $inst
+    set master [$inst getMaster]
+    set ring_area [expr {$ring_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+if {$ring_cells eq {}} {
+    error "no cell of the ring node u_ring_node found"
+}
+
+# NORTH PIN GROUPS
+# Each slice's scan bits and the ring chain's go over the column that carries them, and the
+# three core chains of the top go east.
+set west_north [lmap port [get_ports {clk rst_n ring_clk ring_rst_n ring_in_* ring_out_* scan_en scan_mode}] {get_full_name $port}]
+lappend west_north {scan_in[19]} {scan_out[19]}
+set east_north {}
+for {set bit 0} {$bit < 19} {incr bit} {
+    if {$bit < 16 && ($bit / 2) % 2 == 0} {
+        lappend west_north "scan_in\[$bit\]" "scan_out\[$bit\]"
+    } else {
+        lappend east_north "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+}
+
 # BUS COLUMNS
 # Slices with an even index stand R0 in the west column and face a bus column at the west
 # edge. Odd ones stand MY in the east column, so their pin edge faces a bus column at the east
-# edge and their SRAM edge faces the west column's SRAMs across the 4 um channel. Each bus
-# column is sized for its widest cut, at the north edge of the sensor row, where it carries
-# every pin net of the three slices above. A net shared by those slices (scan enable,
-# configuration) is one wire, and the clock is left out. The wires run on M3, M5 and M7 at
-# 70% of their tracks (64.24 tracks per um): 879 wires in the west column and 887 in the east
-# need 19.5 and 19.7 um, so both columns are 20 um, core margin included.
+# edge and their SRAM edge faces the west column's SRAMs across the 4 um channel. A column's
+# widest cut is at the north edge of the sensor row. Every net with a terminal north of that
+# cut on the column's side (a pin of the three slices above, a north pin over the column, a
+# cell in the ring node's fence) and one elsewhere passes it once, and the clocks are left out.
+# The wires run on M3, M5 and M7 at 70% of their tracks (64.24 per um). The west column takes
+# 1,043 wires and needs 23.2 um, the east one 870 wires and 19.4 um, so the columns are 24 and
+# 20 um wide, core margin included. The north pins and the fence add some 170 wires to the
+# west column, which a count of slice pins alone misses.
 set clock_nets {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         lappend clock_nets [get_full_name [get_nets -of_objects $source]]
     }
 }
+proc net_usable {net} {
+    return [expr {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getName] ni $::clock_nets}]
+}
+proc cut_wires {insts ports} {
+    set inside [dict create]
+    foreach inst $insts {
+        dict set inside [$inst getName] 1
+    }
+    set port_names [dict create]
+    foreach port $ports {
+        dict set port_names $port 1
+    }
+    set count 0
+    foreach net [$::block getNets] {
+        if {![net_usable $net]} continue
+        set north 0
+        set south 0
+        foreach iterm [$net getITerms] {
+            if {[dict exists $inside [[$iterm getInst] getName]]} { set north 1 } else { set south 1 }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[dict exists $port_names [$bterm getName]]} { set north 1 } else { set south 1 }
+        }
+        incr count [expr {$north && $south}]
+    }
+    return $count
+}
+set tracks_per_um 0.0
+foreach layer {M3 M5 M7} {
+    set tracks_per_um [expr {$tracks_per_um + 1.0 / [um [[$tech findLayer $layer] getPitch]]}]
+}
+set west_wires [cut_wires [concat [lmap index {2 4 6} {dict get $slices $index}] $ring_cells] $west_north]
+set east_wires [cut_wires [lmap index {3 5 7} {dict get $slices $index}] $east_north]
+set west_width [expr {ceil($west_wires / ($bus_use * $tracks_per_um))}]
+set east_width [expr {ceil($east_wires / ($bus_use * $tracks_per_um))}]
+
+# CROSSING BAND
+# Link ingress, merges and the ordering unit sit west of the sensor and the hub interface east
+# of it, so the link-side nets of the east column and the hub-side nets of the west column pass
+# the sensor. No slice lets a top wire through on M2 to M6, and the halo closes M1 to M7, so
+# they pass in the band between the halo and row 0, on M4 and M6 at the same share of the
+# tracks (36.46 per um). M2 is left to the cells in that band, and nets from ports enter at the
+# north edge. 1,140 nets cross, which needs a band of 45 um.
 proc hub_side {iterm} {
     set name [[$iterm getMTerm] getName]
     foreach pattern $::hub_side_pins {
@@ -65,30 +141,12 @@ proc slice_nets {indices side} {
     foreach index $indices {
         foreach iterm [[dict get $::slices $index] getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in $::clock_nets} continue
-            if {$side eq "hub" && ![hub_side $iterm]} continue
-            if {$side eq "link" && ([hub_side $iterm] || [llength [$net getBTerms]])} continue
+            if {![net_usable $net] || [llength [$net getBTerms]] || [hub_side $iterm] != ($side eq "hub")} continue
             dict set nets [$net getName] 1
         }
     }
     return [dict keys $nets]
 }
-set tracks_per_um 0.0
-foreach layer {M3 M5 M7} {
-    set tracks_per_um [expr {$tracks_per_um + 1.0 / [um [[$tech findLayer $layer] getPitch]]}]
-}
-set west_wires [llength [slice_nets {2 4 6} all]]
-set east_wires [llength [slice_nets {3 5 7} all]]
-set west_width [expr {ceil($west_wires / ($bus_use * $tracks_per_um))}]
-set east_width [expr {ceil($east_wires / ($bus_use * $tracks_per_um))}]
-
-# CROSSING BAND
-# Link ingress, merges and the ordering unit sit west of the sensor and the hub interface east
-# of it, so the link-side nets of the east column and the hub-side nets of the west column pass
-# the sensor's halo. No slice lets a top wire through on M2 to M6, so they pass in the band
-# between the halo and row 0, on M4 and M6 at the same share of the tracks (36.46 per um). M2
-# is left to the cells in that band. Nets from ports (scan) enter from the north edge and do
-# not cross. 1,062 nets cross, which needs a band of 42 um.
 set horizontal_tracks_per_um 0.0
 foreach layer {M4 M6} {
     set horizontal_tracks_per_um [expr {$horizontal_tracks_per_um + 1.0 / [um [[$tech findLayer $layer] getPitch]]}]
@@ -101,18 +159,19 @@ set crossing_wires [dict size $crossing]
 set band [expr {max($sensor_clearance, ceil($crossing_wires / ($bus_use * $horizontal_tracks_per_um)))}]
 
 # OUTLINE
-# Row 0 lies south of the sensor row and rows 1 to 3 north of it. With H the slice height
-# (90.72 um), k the sensor's half height with its halo (20 um), c the clearance (3 um), e the
-# north margin and ch the channel (4 um each), let A be the height from the south edge to the
-# foot of row 1, less H (the south margin and the sensor row together). The die is then
-# A + 4H + 2ch + e tall with the sensor centre at 40% of it, and the halo keeps c from row 1
-# when
-#   0.6 A >= 0.4 (4H + 2ch + e) - H + k + c,  so A >= 137.05 um and the die is 511.93 um tall.
-# Any A past that only makes the die taller, so A is that least value. The sensor row needs the
-# halo, c above it and the crossing band below it, 2k + c + 42 = 85 um. The rest of A, 52 um, is
-# the south margin under row 0, where no wire and no cell goes. Slack there costs least: it
-# keeps row 0 next to the logic, and the sensor row and every path north of it are the same as
-# with any other split. The die is then 251.36 x 511.93 um, 2.04 times as tall as wide.
+# Row 0 lies south of the sensor row and rows 1 to 3 north of it. Take H as the slice height
+# (90.72 um), k as the sensor's half height with its halo (20 um), c as the clearance (3 um),
+# e as the north margin and ch as the channel between rows (4 um each), and A as the height
+# from the south edge to the foot of row 1, less H. A holds the south margin and the sensor
+# row. The die is A + 4H + 2ch + e tall with the sensor centre at 40% of it, and the halo keeps
+# c from row 1 when
+#   0.6 A >= 0.4 (4H + 2ch + e) - H + k + c,  so A >= 137.05 um and the die is 512 um tall.
+# A larger A only makes the die taller, so A takes that least value. The sensor row needs the
+# halo, c above it and the crossing band below it, 2k + c + 45 = 88 um. The rest of A (49 um)
+# is a south margin under row 0, where no wire or cell goes. Slack costs least there: row 0
+# stays next to the logic, and the sensor row and every path north of it are the same as with
+# any other split. The die is 258.82 x 512.19 um, 1.98 times as tall as wide, and the sensor
+# row holds the top's 6,900 um2 of placed cells at about a third of its area.
 set halo_half [expr {$sensor_height / 2 + $sensor_halo}]
 set stack_north [expr {3 * $slice_height + 2 * $channel + $edge_margin}]
 set least_a [expr {($sensor_y_share * ($slice_height + $stack_north) - $slice_height + $halo_half + $sensor_clearance) \
@@ -263,22 +322,7 @@ if {$above < $sensor_clearance || $below < $band - $m4_pitch / 2} {
         $below $band $above $sensor_clearance]
 }
 
-# RING NODE
-# The ring side of the ring node is fenced at the north end of the west column, beside its
-# pins. Its core registers stay free, since they are written from the core logic in the sensor
-# row and their counters would otherwise cross the die in one cycle.
-set ring_cells {}
-set ring_area 0.0
-foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {![string match u_ring_node/* $name] || [string match u_ring_node/u_core_regs/* $name]} continue
-    lappend ring_cells $inst
-    set master [$inst getMaster]
-    set ring_area [expr {$ring_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
-if {$ring_cells eq {}} {
-    error "no cell of the ring node u_ring_node found"
-}
+# RING NODE FENCE
 set ring_height [expr {min(60.0, max(10.0, ceil(2 * $ring_area / ($west_edge - $core_margin))))}]
 set ring_low [expr {$die_height - $core_margin - $ring_height}]
 set ring_region [odb::dbRegion_create $block ring_node]
@@ -304,22 +348,11 @@ foreach area [list \
 }
 
 # PINS
-# Each slice's scan bits and the ring chain's go over the west or east column that carries
-# them, and the three core chains of the top go east.
-set west_scan {scan_en scan_mode scan_in[19] scan_out[19]}
-set east_scan {}
-for {set bit 0} {$bit < 19} {incr bit} {
-    if {$bit < 16 && ($bit / 2) % 2 == 0} {
-        lappend west_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
-    } else {
-        lappend east_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
-    }
-}
 set groups [list \
     link_* [list left:${sensor_row_low}-${sensor_row_high}] \
     hub_* [list right:${sensor_row_low}-${sensor_row_high}] \
-    [concat {clk rst_n ring_clk ring_rst_n ring_in_* ring_out_*} $west_scan] [list top:[expr {$core_margin + 1}]-[expr {$west_edge - 1}]] \
-    $east_scan [list top:[expr {$east_edge + 1}]-[expr {$core_east - 1}]]]
+    $west_north [list top:[expr {$core_margin + 1}]-[expr {$west_edge - 1}]] \
+    $east_north [list top:[expr {$east_edge + 1}]-[expr {$core_east - 1}]]]
 set placed {}
 foreach {patterns region} $groups {
     set ports [get_ports $patterns]
