@@ -17,16 +17,27 @@
     "rtl/sram_256x64.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "methone_rre_tb",
     "instance": "dut.u_slice_0",
     "files": [
+      "tb/sensor_stim_pkg.sv",
       "rtl/methone_rre.sv",
       "rtl/collapse_merge.sv",
       "rtl/age_matrix.sv",
-      "rtl/droop_temp_sensor.sv",
+      "models/droop_temp_sensor.sv",
       "rtl/ordering_unit.sv",
       "rtl/output_stage.sv",
       "rtl/release_merge.sv",
@@ -39,7 +50,6 @@
       "rtl/ring_node.sv",
       "rtl/ring_core_regs.sv",
       "rtl/sensor_if.sv",
-      "tb/sensor_stim_pkg.sv",
       "tb/rre_ref_model.sv",
       "tb/methone_rre_tb.sv"
     ],
@@ -63,9 +73,20 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/rre_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/rre_slice.sdc"]},
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/rre_slice.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

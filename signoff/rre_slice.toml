@@ -39,3 +39,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches the chains after placement, and scan_en is 0 in functional use"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the slice has no asynchronous reset or clock mux to bypass in test, so only the top uses scan_mode; the port keeps the slice's scan interface whole"
