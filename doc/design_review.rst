@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. Each finding below came with a
+failing case. A second round of cases, found by reading the plan and the
+requirements, is entered as S1 to S6. The last column names the testbench run
+(``+test=NAME``), model or script that covers the finding, as it stands in
+this repository.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Page P is SHARED with peer 4. Peer 2 writes P, peer 4 is invalidated,
+       and the release made peer 2 the only sharer. A later read by peer 2
+       got REPLICA for a copy it never filled.
+     - high
+     - The sharer vector after a write is the old one restricted to the
+       writer. It is INVALID when that is empty. The pending entry keeps a
+       writer-was-sharer bit.
+     - bench ``collapse_release``, messages model
+   * - R2
+     - A grant to peer 6 waits in the response merge while a hub write to
+       the same page collapses it. The invalidation reaches peer 6 first and
+       is acknowledged, then the grant installs a replica that the directory
+       no longer records.
+     - high
+     - The slice holds a collapse until every response it issued before the
+       collapse decision has completed its link handshake (extended by S1).
+       The link layer delivers to each peer in handshake order across the
+       response and invalidation ports.
+     - bench ``collapse_release``, messages model
+   * - R3
+     - Releases wrote the directory from a stale row image with no read slot.
+       A grant to another way of the same set was undone, or the release was
+       overwritten by a lookup in flight.
+     - high
+     - A release is a read-modify-write in the lookup pipeline, ahead of the
+       input queues, covered by the one-entry bypass.
+     - bench ``collapse_release``, pipeline model
+   * - R4
+     - Eight writes to one page fill the table. The release frees entry 0,
+       a new write to the same page takes it, and the next waiting write can
+       never run its lookup.
+     - high
+     - A full table stops only new lookups from the input queues. Releases
+       and replays still take slots.
+     - bench ``full_table``, pipeline model
+   * - R5
+     - With one issue candidate per port and one response register per
+       slice, throughput was capped at 1.875 lookups per cycle.
+     - high
+     - Each port can issue either of its two oldest requests, the older
+       request wins a slice, and responses queue per slice and port.
+     - bench ``workload`` (FIGURE lookups_per_cycle, goal 1.95)
+   * - R6
+     - A hub write accepted one cycle before a link write to the same page
+       reaches the slice queue at the same edge, and the link write could be
+       served first.
+     - medium
+     - Arrival order is kept exactly at ingress and in the slice, and each
+       slice serves the older queue head. Same-cycle order across ports is
+       free.
+     - bench ``ordering``
+   * - R7
+     - Acknowledgments carried no peer, and a replayed acknowledgment from
+       peer 1 completed a count while peer 5 still held its replica.
+     - high
+     - An acknowledgment carries its peer. The ordering unit keeps a
+       pending-peer mask per collapse and drops, counts and flags an
+       acknowledgment whose bit is not pending.
+     - bench ``ack_errors``, messages model
+   * - R8
+     - A ring reset alone returned the ring toggle to 0 and the core saw a
+       phantom access. A core reset alone after an odd number of accesses
+       replayed the last one.
+     - high
+     - Both sides' toggle and seen registers are reset by both resets
+       through synchronizers. Seen loads the synchronized toggle on release.
+       An outstanding access answers ERROR.
+     - bench ``resets``
+   * - R9
+     - The kit's SRAM models OR the write data into the array, so the reset
+       sweep left X and a count from 1 to 2 stored 3.
+     - medium
+     - Own SRAM models (a write replaces the row, a read returns the old
+       row), named as the macros' models in every simulation.
+     - bench ``resets`` (first access after reset), four-state reset
+       simulation
+   * - R10
+     - Full-width buses needed about 1,456 wires north of the sensor row
+       against about 540 routable tracks in a 12 um column.
+     - high
+     - Buses carry only the fields a slice uses. The columns are sized from
+       track counts (see the plan, section Floorplan).
+     - top global route and congestion map in runs/
+   * - R11
+     - The locked cell counts are twice the plan's estimates.
+     - medium
+     - No change. The ceiling is twice each level's estimate because
+       synthesis settings alone move the count by half. Utilization and the
+       outline hold the real size.
+     - first synthesis cell counts in runs/, floorplan check
+   * - R12
+     - The top's 2% IR share did not close on a 40 um bump grid.
+     - medium
+     - 32 um bump grid, pad-sized source areas, sensor bumps as extra sites,
+       IR run at the floorplan stage.
+     - floorplan-stage IR run in runs/, sign-off ir at the top
+   * - R13
+     - The sensor halo could touch slice 3.
+     - low
+     - At least 3 um from the halo to any slice, rechecked when the slice
+       height changes.
+     - floorplan check in CI (keep-outs)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Peer 2 has a REPLICA response waiting at a busy port when a hub write
+       collapses the page. No grant is outstanding, so the invalidation
+       leaves first and the REPLICA then sends peer 2 to a dropped copy. A
+       delayed WRITE_DONE has the same race.
+     - high
+     - A collapse waits for every response (REPLICA, REPLICA_GRANT,
+       WRITE_DONE) that its slice issued before the collapse decision.
+       Later responses are not waited for.
+     - bench ``collapse_release``, messages model
+   * - S2
+     - The plan turned the SRAMs by 90 degrees, which a FinFET process
+       forbids. Upright, the 84 um directory SRAM does not fit a 50 um strip.
+     - high
+     - SRAMs only in R0, R180, MX or MY. Slices are about 92 um tall and
+       stand in two columns of four, with the sensor row above row 0.
+     - floorplan check in CI (macro orientation)
+   * - S3
+     - Three hub writes wait on one page. The second completes at once
+       during its replay and needs no release, so nothing replays the third,
+       and the table fills for good.
+     - high
+     - Every completion of a pending write, by release or during its own
+       replay, replays the oldest write still waiting on that page.
+     - bench ``full_table``, pipeline model
+   * - S4
+     - Write A to page P waits on port 0 behind requests for a full slice.
+       Port 1 takes write B to P later, and B reaches the idle slice first.
+     - high
+     - No write is issued to a slice while any port buffers an older write
+       for that slice. Age among buffered requests is kept by an age matrix.
+     - bench ``ordering``
+   * - S5
+     - Write A's WRITE_DONE waits at a busy port while a later hub write B to
+       the same page completes and leaves first.
+     - high
+     - Every write holds a pending entry until its WRITE_DONE or hub release
+       completes its handshake. Later writes to the page wait behind it.
+     - bench ``ordering``, messages model
+   * - S6
+     - An acknowledgment delayed across a core reset matches a new collapse
+       that reuses the same slice, entry and peer, and releases its write
+       early.
+     - medium
+     - Invalidations and acknowledgments carry a 2-bit reset epoch, which
+       the ring side advances at every core reset. An acknowledgment from
+       another epoch is stray. The system must still discard
+       acknowledgments older than three core resets.
+     - bench ``ack_errors``

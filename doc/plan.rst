@@ -1,0 +1,355 @@
+Methone-RRE plan
+================
+
+Methone-RRE is the read-replication and collapse engine of one fabric endpoint
+of the GPU. It counts the reads that peers make to pages homed on this GPU,
+grants pages that peers mostly read as replicas in the peers' own memory, and
+holds a write to a replicated page until every other sharer has acknowledged
+an invalidation. It is built in ASAP7 at 900 MHz as a top level with eight
+copies of one hardened slice and one analog sensor macro.
+
+What is seen at the ports and registers is specified in the interface note
+(Methone-RRE interface). This note gives the structure, the schedule, the
+floorplan, the clocks and the budgets, and derives the sizes and margins.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Contents
+   * - top ``methone_rre``
+     - link ingress
+     - port registers and skid buffers, opcode decode, a two-deep issue
+       window per port, an age matrix over every buffered request (link and
+       hub), the 2-to-8 crossbar with per-slice credits, the droop stall
+   * -
+     - response merge
+     - a queue per slice and link port, 8-to-1 arbitration per port, done
+       pulses back to the slice
+   * -
+     - release and collapse merges
+     - hub release queues 8-to-1, collapse requests 8-to-1
+   * -
+     - ordering unit
+     - collapse queue, invalidation sequencer, pending-peer masks by slice
+       and entry, acknowledgment check
+   * -
+     - ring node
+     - 16-bit ring node on ``ring_clk``, ring registers, the toggle
+       handshake to the core registers, the reset epoch
+   * -
+     - sensor interface
+     - droop alarm synchronizer and ingress stall, ``droop_temp_sensor``
+       (``u_sensor``)
+   * - slice ``rre_slice``
+     - input queues
+     - link requests and hub notices with exact arrival order
+   * -
+     - lookup pipeline
+     - filter and directory read-modify-write, one-entry bypass, grant and
+       collapse decisions, releases and replays, aging and reset sweeps
+   * -
+     - pending-write table
+     - ``PW_ENTRIES`` entries, page match for ordering, writer-was-sharer
+       bit, completion tracking
+   * -
+     - output queues
+     - responses, hub releases and collapse requests, with the collapse
+       hold
+
+SRAMs sit behind ``sram_256x64`` and ``sram_256x128``, clock gates behind
+``clock_gate`` (its test enable on ``scan_en``), and synchronizers behind
+``sync_2ff``.
+
+Tables
+------
+
+Each slice holds two 4-way structures over 256 sets.
+
+- The read-count filter uses two ``fakeram_256x64``: ways 0 and 1 in the
+  first, ways 2 and 3 in the second. A way is 32 bits: valid, tag (21),
+  saturating read count (8) and write age (2).
+- The replica directory uses one ``fakeram_256x128``. A way is 32 bits:
+  state (3), tag (21) and sharer vector (8).
+
+The SRAMs have no write mask, so every write rewrites all four ways of a set.
+Their contents are not reset. After a core reset each slice writes every set
+invalid in 256 lookup slots, and the top keeps its ports not ready until all
+eight slices are done.
+
+Lookup schedule
+---------------
+
+A slice takes one lookup every two cycles. The SRAMs are single-port, so reads
+use even edges and writes odd edges of a slice-wide phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - n
+     - both structures read (address registered at the SRAM)
+   * - n to n+1
+     - four tag compares and the sharer merge on the SRAM outputs, into the
+       compare register. Nothing else stands between the SRAM output and this
+       register
+   * - n+1 to n+2
+     - decision: grant, collapse, completion, allocation, table update
+   * - n+3
+     - both structures written with the new rows
+   * - n+2
+     - the next lookup reads. If its set matches, the compare stage takes the
+       pending rows through the one-entry bypass
+
+Slot priority is releases, then replays, then the older input queue head
+(only while the pending-write table has a free entry), then the reset and
+aging sweeps.
+
+The hardest path in the slice is SRAM output to compare register: about 230 ps
+of SRAM clock-to-output with its 10% derate, four 21-bit compares and a way
+select, against 1,076 ps (1,111 ps less the 35 ps uncertainty).
+
+Latency
+-------
+
+Edge 0 is the edge at which a write is accepted. The first invalidation must
+complete its handshake by edge 12. The second figure in each row is for a
+write that just missed a read slot. Link and hub writes take the same path
+from the top's issue register on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Edge
+   * - port register (the write is accepted)
+     - 0
+   * - top issue register: decode, age, issue window, crossbar, credits
+     - 1
+   * - slice input register and queue
+     - 2
+   * - SRAM read edge
+     - 3 or 4
+   * - compare register
+     - 4 or 5
+   * - decision, table update, collapse request register
+     - 5 or 6
+   * - collapse receive slot in the top
+     - 6 or 7
+   * - invalidation output register
+     - 7 or 8
+   * - handshake at the port with ready high
+     - 8 or 9
+
+The bench's latency run measures 9 edges at most (the figure
+first_inval_cycles in runs/), which leaves three edges for stages that layout
+may still need.
+
+The link and hub paths have the same length from the top's issue register to
+the slice queue, so that arrival order in the slice follows acceptance order.
+The figure is for an uncontended write. A collapse that waits for earlier
+responses, queueing and grants in flight do not count against it.
+
+The droop alarm passes a two-flop synchronizer and one register that drops
+both ``link_req*_ready``, so no request is accepted later than about four
+edges after the alarm rises, against six allowed.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1,111 ps
+     - everything but the ring side of the ring node
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - ring side of the ring node, sensor configuration and code
+
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns with
+``scan_en`` and ``scan_mode`` at 1. Registers use synchronous reset, because
+ASAP7 scan flops have no asynchronous reset. ``rst_n`` and ``ring_rst_n`` are
+asserted asynchronously and released through a reset synchronizer in their own
+domain. The core reset reaches the slices as a registered synchronous reset,
+so all slices leave reset in the same cycle.
+
+The crossings are the ring-to-core register handshake (held data qualified by
+synchronized toggles), the status read-back, the reset epoch (static while the
+core is out of reset), the droop alarm and the two resets. Each crossing path
+is bounded by a maximum delay of 1.0 ns.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input
+     - Output
+   * - ``link_*``
+     - 555 ps
+     - 500 ps
+   * - ``hub_*``
+     - 445 ps
+     - 445 ps
+   * - ``ring_*`` (on ``ring_clk``)
+     - 4.0 ns
+     - 4.0 ns
+   * - every port in ``shift``
+     - 4.0 ns
+     - 4.0 ns
+
+Every slice port is registered inside the slice and at the top's end. A
+boundary path gives 60% of the period to the top, which carries the long wire
+from the sensor row to the slice, and 40% to the slice. So the slice is
+constrained with 0.6 x 1,111 = 667 ps of input and output delay, and the top
+times the slice through the slice's own timing views. Flat timing across both
+levels with extracted parasitics confirms every path.
+
+The setup uncertainty is 35 ps and the hold uncertainty 8 ps. OCV is 5% on
+cells and nets, and 10% on the SRAMs, which have a typical view only.
+
+Floorplan
+---------
+
+ASAP7 is a FinFET process, so the SRAMs keep the orientation of the cells'
+fins and are placed only R0, R180, MX or MY. Upright, the directory SRAM is
+16.72 um wide and 84 um tall, which sets the slice's height. The slices then
+no longer fit as full-width strips, and the top stands them in two columns of
+four.
+
+Slice
+~~~~~
+
+The core is 86.4 um tall (320 rows), enough for the 84 um SRAM columns with a
+2.16 um margin on every side, so the die is 90.72 um tall. The width follows
+from the 54% utilization target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - synthesized cells, 12 entries
+     - 1,314 um2
+   * - scan flops, taps, tree, repair and hold buffers at FF (26% measured)
+     - about 580 um2
+   * - three SRAMs
+     - 2,809 um2
+   * - total over 0.54
+     - about 8,700 um2
+
+A core 86.4 um tall must then be about 100.7 um wide, and 101.088 um on the
+0.432 um grid of sites and tracks. The die is 105.408 x 90.72 um, a whole
+number of sites, rows and M1 to M5 tracks, so a mirrored copy stays on every
+grid.
+
+- The directory SRAM stands in the inner column and the two filter SRAMs are
+  stacked in the outer column along the east edge. A 3.24 um channel between
+  the columns carries the filters' wires over the directory on M5 and M6.
+- All 310 signal ports are on M4 on the west edge, in seven bands by function.
+- Rows stop 2 um short of each SRAM. A tap every 25 um on each row keeps every
+  cell within 12.5 um of a tap (the kit allows 30 um).
+- The grid is M1 and M2 rails with M5 and M6 straps at 5.4 um pitch. The M6
+  straps are the supply pins that the top joins from M7.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Value
+     - Reason
+   * - west bus column
+     - 24 um
+     - 1,043 wires past the sensor row's north edge at 70% of the M3, M5 and
+       M7 tracks (64.24 per um) need 23.2 um. At 20 um a trial global route
+       overflowed there
+   * - east bus column
+     - 20 um
+     - 870 wires need 19.4 um
+   * - channel between the columns
+     - 4.05 um
+     - the SRAM edges of the R0 and MY slices face each other
+   * - channel between rows
+     - 4.0 um
+     -
+   * - crossing band below the sensor
+     - 45 um
+     - 1,140 nets of the east slices' link side and the west slices' hub side
+       pass the sensor on M4 and M6 (36.46 tracks per um at 70%)
+   * - sensor row
+     - 88.3 um
+     - halo (40 um), 3 um to slice 2, and the crossing band
+   * - space under row 0
+     - 49 um
+     - the remainder that puts the sensor's centre at 40% of the height
+   * - die
+     - 258.82 x 512.19 um
+     - 1.98 times as tall as wide
+
+- The west column's slices stand R0 with their pins facing the west bus
+  column. The east column's slices stand MY, so their pins face the east bus
+  column. Every channel between partitions is 4 um, against the 12 um limit.
+- The sensor's centre is at (155.288, 204.888) um, 60% of the width and 40%
+  of the height. Its halo clears row 0 by 45.2 um and row 1 by 3.16 um.
+- The sensor row holds the top's logic. Link ingress, the merges and the
+  ordering unit lie west of the sensor beside the link pins, and the hub
+  interface lies east of it beside the hub pins. The ring node's ring side is
+  fenced at the north end of the west bus column beside the ring pins.
+- The link pins are on the west edge and the hub pins on the east edge, both
+  beside the sensor row. Clock, reset, ring and scan pins are on the north
+  edge.
+- No cell lies within 5 um of the sensor. Routing blockages on M1 to M7 cover
+  the sensor and its halo, except a corridor on M3 to M5 to its west-edge
+  pins.
+
+Power
+-----
+
+The slice's grid ends on M6. The top adds M7 straps that land on every
+slice's M6 straps, and an M8 and M9 mesh (1.6 um straps of each net every
+8 um). Bumps sit on a 32 um grid with VDD and VSS alternating, 60 of each,
+and each is fed as a 16 um pad on the M9 straps under it. Two extra sites
+beside the sensor carry ``VDD_SENSOR`` through their own M9 and M8 straps
+down to the sensor's M7 pins. VSS is one mesh.
+
+The static drop is shared out between the levels because the drops add: 1%
+in the slice and 2% at the top keep VDD and VSS within 3%, and
+``VDD_SENSOR``, which only the top carries, keeps its 2% at the top. The
+power figures are 3 mW per 256x64 SRAM, 5 mW per 256x128 and 0.5 mW for the
+sensor, about 200 mW in all.
+
+Scan
+----
+
+There are 20 chains. Slice k owns chains 2k and 2k+1, two chains of about
+1,400 flops each. The top has three chains on ``clk`` (bits 16 to 18) and one
+on ``ring_clk`` (bit 19). Flops are swapped to scan flops after the floorplan
+and stitched by location after global placement. ASAP7's scan flop has only
+an inverted output, so every stage inverts, and the chain files give each
+chain's order and its overall parity. Synchronizer flops stay plain and
+outside every chain, so no chain ends on a synchronizer's first stage.
+
+Size
+----
+
+The slice synthesizes to 8,135 cells at 12 pending-write entries, against the
+planned 24,000. The table costs about 210 cells an entry, and 12 is the
+largest accepted setting, so the slice stays two thirds under the plan's
+figure with nothing padded or cut. The top's own logic is 27,724 cells against
+16,000, mostly the response queues and the open-collapse table.
