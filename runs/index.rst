@@ -57,3 +57,13 @@ hold at FF unless noted. Each run has a record beside this file.
      - 0
      - 0
      - 105.4 x 90.7 um, 11,684 cells
+   * - r05
+     - 331dc30
+     - methone_rre
+     - placement, trial global route
+     - +58.6 ps
+     - 0
+     - -2.2 ps (SS, before the tree)
+     - 3,631 (trial)
+     -
+     - 258.8 x 512.2 um
