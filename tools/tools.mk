@@ -8,6 +8,17 @@ BENCH_VERILATOR_TIMESCALE = --timescale 1ns/1ps
 BENCH_VERILATOR_FLAGS = --binary --timing $(BENCH_VERILATOR_TIMESCALE) -Wno-fatal -Wno-lint -Wno-style \
   --build-jobs $(NPROC) --output-split 4000 --output-split-cfuncs 4000
 
+# Own checks: four states from X, one seed. Netlists run on cell models that synthesis writes
+# from the Liberty views. Clock gates get none, so the bench's clock gate model stands in.
+VERIF_SIM = $(SIM) sim --timescale 1ns/1ps --build-threads $(NPROC) --threads $(NPROC) --seed 1
+SIM_CELL_LIBS = $(SYNTH_CELL_LIBS) $(wildcard $(foreach flavour,RVT SLVT,$(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_*.lib))
+SIM_CELL_MODELS = $(BUILD)/verif/cells/cells.v
+
+$(SIM_CELL_MODELS): tools/tools.mk
+	@mkdir -p $(@D)
+	@$(SYNTH) models $(addprefix --lib ,$(SIM_CELL_LIBS)) -o $@ > $(@D)/models.log 2>&1 \
+	  || { tail -5 $(@D)/models.log; exit 1; }
+
 # SYNTHESIS
 SYNTH ?= gatesyn
 SYNTH_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -92,5 +103,72 @@ $(BUILD)/rre_slice/equiv/job.yaml: $(BUILD)/rre_slice/synth/synth.v
 equiv-rre_slice: $(BUILD)/rre_slice/equiv/job.yaml
 	cd $(SLICE_EQUIV_DIR) && $(EQUIV) --config job.yaml
 
+# Placed slice. The router writes the netlist of the CI flow's last database, and a copy
+# without the scan outputs, in tests/tests.mk. Shift is held off, so the chains are unseen.
+PLACED_EQUIV = $(BUILD)/verif/equiv-rre_slice-placed
+
+$(PLACED_EQUIV)/job.yaml: $(PLACED_EQUIV)/in/netlist.v $(BUILD)/rre_slice/synth/synth.v $(SLICE_FILES) tools/tools.mk
+	$(SYNTH) ref --top rre_slice $(addprefix --lib ,$(SYNTH_CELL_LIBS) $(SYNTH_RAM_LIBS)) --remove-port scan_out \
+	  $(if $(PW_ENTRIES),-G PW_ENTRIES=$(PW_ENTRIES)) --findings $(@D)/in/findings.txt \
+	  -o $(@D)/in/ref.v $(SLICE_FILES) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+	rm -rf $(@D)/in/stages
+	cp -r $(BUILD)/rre_slice/synth/stages $(@D)/in/
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'rre_slice'"; \
+	  echo "verilog_design2_top: 'rre_slice'"; \
+	  printf "liberty_files: ["; separator=""; \
+	  for lib in $(SYNTH_CELL_LIBS) $(SYNTH_RAM_LIBS); do printf "%s'%s'" "$$separator" "$$lib"; separator=", "; done; \
+	  echo "]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(NPROC)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	} > $@
+
+# The bad input is a copy with the first AND2x2 made an OR2x2.
+$(PLACED_EQUIV)-fault/job.yaml: $(PLACED_EQUIV)/job.yaml
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(PLACED_EQUIV)/in $(PLACED_EQUIV)/job.yaml $(@D)/
+	sed -i '0,/^ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(@D)/in/netlist.v
+	! cmp -s $(PLACED_EQUIV)/in/netlist.v $(@D)/in/netlist.v
+
+# equiv_run NAME, INPUT: the checker runs in the real folder, since it refuses paths through links.
+define equiv_run
+	@folder=$(realpath $(BUILD))/verif/$(1); start=$$(date +%s); \
+	rm -f $$folder/report.json $$folder/run.log; \
+	( cd $$folder && $(EQUIV) --config job.yaml > run.log 2>&1 ); status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	figure=$$(python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  print(report["verdict"], report["comparison"]["compare_points_compared"], "compare points")' \
+	  $$folder/report.json 2>/dev/null || echo "no report"); \
+	tail -n 1 $$folder/run.log | cut -c 1-200; \
+	scripts/verif_result.sh $(BUILD)/verif/results $(1) $$status "$(2): $$figure, exit $$status, $$seconds s"
+endef
+
+.PHONY: equiv-rre_slice-placed equiv-rre_slice-placed-fault
+equiv-rre_slice-placed: $(PLACED_EQUIV)/job.yaml
+	$(call equiv_run,equiv-rre_slice-placed,rre_slice netlist of $(notdir $(SLICE_CHECK_DB)))
+
+equiv-rre_slice-placed-fault: $(PLACED_EQUIV)-fault/job.yaml
+	$(call equiv_run,equiv-rre_slice-placed-fault,the same with one AND2x2 made an OR2x2)
+
 # VIEWER, open tools
 OPENROAD ?= openroad
+
+# PRESENCE
+# A missing tool stops the run here rather than in the middle of a step.
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SIM) $(SYNTH) $(PNR) $(EQUIV) $(OPENROAD); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools present: $(SIM) $(SYNTH) $(PNR) $(EQUIV) $(OPENROAD)"
