@@ -12,3 +12,8 @@ include formal/model.mk
 
 help:
 	@echo "make sim | model | synth | place | route | views | signoff | ci"
+
+# TEST COMMAND
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Every landing: sign-off's function checks at both levels, the slice placed
+# and proved equal to its RTL, early sign-off at both levels, and the floorplan
+# check. Each step runs even after a failure, and the last line counts them.
+set -u
+cd "$(dirname "$0")/.."
+
+CI_DIR=build/ci
+FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
+mkdir -p "$CI_DIR"
+passed=0
+failed=0
+failed_steps=()
+
+step() {
+  local name=$1
+  shift
+  local log=$CI_DIR/$name.log
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log"
+  fi
+  grep -E '^(PASS|FAIL|SIGNOFF) ' "$log" | grep -v '^PASS  ' | head -n 20 || true
+}
+
+# FUNCTION
+step slice_function signoff run signoff/rre_slice.toml --only "$FUNCTION_CHECKS" --out "$CI_DIR/signoff_slice_function"
+step top_function signoff run signoff/methone_rre.toml --only "$FUNCTION_CHECKS" --out "$CI_DIR/signoff_top_function"
+
+# SLICE THROUGH GLOBAL PLACEMENT
+step slice_place make ci-place-rre_slice
+step slice_equivalence make equiv-rre_slice-placed
+step slice_placed make place-rre_slice
+step slice_early signoff run signoff/rre_slice.toml --early build/rre_slice/place/placed.def --out "$CI_DIR/signoff_slice_early"
+
+# TOP ON THE SLICE'S VIEWS
+# The slice's remaining stages take about two minutes, so the top is placed on
+# real views and its floorplan is checked as placed.
+step slice_views make views-rre_slice
+step top_place make place-methone_rre
+step top_early signoff run signoff/methone_rre.toml --early build/methone_rre/place/placed.def --out "$CI_DIR/signoff_top_early"
+step floorplan make check-floorplan-methone_rre
+
+echo
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps: ${failed_steps[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
