@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
 include formal/model.mk
+include tests/tests.mk
 
 help:
 	@echo "make sim | model | synth | place | route | views | signoff | ci"

@@ -1,0 +1,118 @@
+# OWN CHECKS
+# Each writes PASS or FAIL with its figure to build/verif/results/NAME.txt. A target that ends in
+# -fault runs its check on a bad input and passes only when the check fails. Include this file
+# after flow/flow.mk and tb/bench.mk, since its rules name their variables.
+VERIF = $(BUILD)/verif
+VERIF_RESULT = scripts/verif_result.sh $(VERIF)/results
+
+.PHONY: verif verif-faults
+verif: equiv-rre_slice-placed scan-sim-rre_slice xcheck slvt-share
+verif-faults: equiv-rre_slice-placed-fault scan-sim-rre_slice-fault xcheck-fault slvt-share-fault
+
+# PLACED NETLIST
+# The equivalence check's inputs, from the last database of the CI flow (tools/tools.mk).
+$(VERIF)/equiv-rre_slice-placed/in/netlist.v: $(SLICE_CHECK_DB) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	@DB=$(SLICE_CHECK_DB) NETLIST=$(VERIF)/equiv-rre_slice-placed/placed.v TRIMMED_NETLIST=$@ \
+	  TRIMMED_PORTS=scan_out scripts/run_stage.sh $(VERIF)/equiv-rre_slice-placed write_netlist \
+	  $(PNR_RUN) scripts/write_netlist.tcl
+
+# SCAN SHIFT
+SCAN_SIM_FILES = tb/sensor_stim_pkg.sv $(SIM_CELL_MODELS) $(BENCH_BUILD)/icg_model.sv \
+  models/fakeram_256x64.sv models/fakeram_256x128.sv models/droop_temp_sensor.sv
+
+# scan_shift NAME, TOP, NETLISTS (the top's first), CHAINS, CLOCKS, OTHER OPTIONS
+# The trace writes the bench even when it finds a fault, so that the shift shows it too.
+define scan_shift
+	@rm -rf $(VERIF)/$(1)
+	@mkdir -p $(VERIF)/$(1)
+	@start=$$(date +%s); \
+	python3 scripts/scan_shift_check.py --netlist $(3) --top $(2) --chains $(4) --clock $(5) $(6) \
+	  --out $(VERIF)/$(1) > $(VERIF)/$(1)/trace.log 2>&1; trace=$$?; \
+	printf '%s\n' $(SCAN_SIM_FILES) $(3) $(VERIF)/$(1)/scan_shift_tb.sv > $(VERIF)/$(1)/files.f; \
+	$(VERIF_SIM) --cache $(VERIF)/$(1)/cache -f $(VERIF)/$(1)/files.f --top scan_shift_tb \
+	  > $(VERIF)/$(1)/sim.log 2>&1; shift=$$?; \
+	grep -q '^SCAN PASS' $(VERIF)/$(1)/sim.log || shift=1; \
+	grep -h -m 4 'FAIL\|rror' $(VERIF)/$(1)/trace.log $(VERIF)/$(1)/sim.log; \
+	lengths=$$(awk '!/^#/ {printf "%s%s", separator, $$5; separator=","}' $(VERIF)/$(1)/chains.txt 2>/dev/null); \
+	parities=$$(awk '!/^#/ {printf "%s%s", separator, $$6; separator=","}' $(VERIF)/$(1)/chains.txt 2>/dev/null); \
+	cycles=$$(sed -n 's/^SCAN PASS .*, \([0-9]*\) cycles/\1/p' $(VERIF)/$(1)/sim.log); \
+	$(VERIF_RESULT) $(1) $$((trace | shift)) "$(2), $(firstword $(3)): chains of $$lengths flops," \
+	  "parity $$parities, trace exit $$trace, shift exit $$shift, $${cycles:-no} cycles, $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: scan-sim-rre_slice scan-sim-rre_slice-fault scan-sim-methone_rre
+scan-sim-rre_slice: $(SLICE_BUILD)/final/final.odb $(SCAN_SIM_FILES)
+	$(call scan_shift,scan-sim-rre_slice,rre_slice,$(SLICE_BUILD)/final/final.v,2,clk)
+
+# The bad input exchanges the scan inputs of the middle flops of the two chains.
+scan-sim-rre_slice-fault: $(SLICE_BUILD)/final/final.odb $(SCAN_SIM_FILES) scripts/scan_shift_check.py
+	@mkdir -p $(VERIF)/fault_inputs
+	python3 scripts/scan_shift_check.py --netlist $(SLICE_BUILD)/final/final.v --top rre_slice --chains 2 \
+	  --swap-into $(VERIF)/fault_inputs/rre_slice_swapped.v
+	$(call scan_shift,scan-sim-rre_slice-fault,rre_slice,$(VERIF)/fault_inputs/rre_slice_swapped.v,2,clk)
+
+# The top's netlist holds the slices as instances, so the slice's netlist comes too. Its own
+# chains (16 to 19) are timed by clk and ring_clk.
+TOP_SCAN_NETLIST ?= $(TOP_BUILD)/final/final.v
+scan-sim-methone_rre: $(TOP_SCAN_NETLIST) $(SLICE_BUILD)/final/final.odb $(SCAN_SIM_FILES)
+	$(call scan_shift,scan-sim-methone_rre,methone_rre,$(TOP_SCAN_NETLIST) $(SLICE_BUILD)/final/final.v,20,clk ring_clk,--hold rst_n=1 ring_rst_n=1)
+
+# RESET X CHECK
+# The top's RTL, with the sensor's model in place of its port stub, and the SRAMs starting from X.
+XCHECK_RTL = $(filter-out rtl/rre_pkg.sv rtl/droop_temp_sensor.sv,$(TOP_FILES))
+XCHECK_FILES = rtl/rre_pkg.sv tb/sensor_stim_pkg.sv $(XCHECK_RTL) models/fakeram_256x64.sv \
+  models/fakeram_256x128.sv models/droop_temp_sensor.sv $(BENCH_BUILD)/icg_model.sv \
+  tests/xcheck/reset_xcheck_tb.sv
+
+# xcheck_run NAME, FILES, INPUT
+define xcheck_run
+	@mkdir -p $(VERIF)/$(1)
+	@printf '%s\n' $(2) > $(VERIF)/$(1)/files.f
+	@start=$$(date +%s); \
+	$(VERIF_SIM) --cache $(VERIF)/$(1)/cache -f $(VERIF)/$(1)/files.f --top reset_xcheck_tb \
+	  > $(VERIF)/$(1)/sim.log 2>&1; status=$$?; \
+	grep -q '^XCHECK PASS' $(VERIF)/$(1)/sim.log || status=1; \
+	grep -m 4 'unknown\|FAIL\|rror' $(VERIF)/$(1)/sim.log; \
+	checked=$$(sed -n 's/^XCHECK PASS \([0-9]*\) cycles.*/\1/p' $(VERIF)/$(1)/sim.log); \
+	unknown=$$(sed -n 's/^XCHECK FAIL \([0-9]*\) errors.*/\1/p' $(VERIF)/$(1)/sim.log); \
+	text="$${checked:+no control output unknown in $$checked cycles}$${unknown:+$$unknown unknown control outputs}"; \
+	$(VERIF_RESULT) $(1) $$status "$(3): $${text:-no verdict}, exit $$status, $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: xcheck xcheck-fault
+xcheck: $(XCHECK_FILES)
+	$(call xcheck_run,xcheck,$(XCHECK_FILES),methone_rre RTL)
+
+# The bad input is a copy of the ingress without the reset of its slot valid bits.
+XCHECK_FAULT_RTL = $(VERIF)/fault_inputs/request_ingress.sv
+$(XCHECK_FAULT_RTL): rtl/request_ingress.sv
+	@mkdir -p $(@D)
+	sed '/if (!rst_n) begin/{n;/slot_valid <= .0;/d}' $< > $@
+	! cmp -s $< $@
+
+xcheck-fault: $(subst rtl/request_ingress.sv,$(XCHECK_FAULT_RTL),$(XCHECK_FILES))
+	$(call xcheck_run,xcheck-fault,$^,methone_rre RTL without the reset of slot_valid in request_ingress)
+
+# SLVT SHARE
+# The top's netlist may be passed over while it does not exist, with SLVT_SKIP_ABSENT_TOP=1.
+SLVT_LIMIT ?= 25
+SLVT_TOP_NETLIST ?= $(TOP_BUILD)/final/final.v
+SLVT_TOP = $(if $(SLVT_SKIP_ABSENT_TOP),$(wildcard $(SLVT_TOP_NETLIST)),$(SLVT_TOP_NETLIST))
+SLVT_SKIPPED = $(if $(SLVT_TOP),,, top netlist absent and passed over)
+
+# slvt_run NAME, LIMIT, DESIGNS
+define slvt_run
+	@mkdir -p $(VERIF)/$(1)
+	@python3 scripts/slvt_share.py --limit $(2) $(3) > $(VERIF)/$(1)/share.txt 2>&1; status=$$?; \
+	cat $(VERIF)/$(1)/share.txt; \
+	$(VERIF_RESULT) $(1) $$status "$$(sed 's/^[A-Z]* //' $(VERIF)/$(1)/share.txt | paste -sd ' ')$(4)"
+endef
+
+.PHONY: slvt-share slvt-share-fault
+slvt-share: $(SLICE_BUILD)/final/final.odb
+	$(call slvt_run,slvt-share,$(SLVT_LIMIT),$(SLICE_BUILD)/final/final.v $(SLVT_TOP),$(SLVT_SKIPPED))
+
+# The bad input is the slice's own netlist against a limit below its share.
+slvt-share-fault: $(SLICE_BUILD)/final/final.odb
+	$(call slvt_run,slvt-share-fault,0.05,$(SLICE_BUILD)/final/final.v)
