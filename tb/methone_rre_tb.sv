@@ -30,8 +30,8 @@ module methone_rre_tb;
   real         period_ns = 1.111;
   logic        clk = 1'b0;
   logic        ring_clk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        ring_rst_n = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        ring_rst_n = 1'b1;
 
   // DUT PORTS
   logic         link_req0_valid = 1'b0;
@@ -1063,7 +1063,10 @@ module methone_rre_tb;
       end
     endtask
 
+    // Both resets fall before the first clock edge, so the asynchronous clears
+    // of the reset synchronizers act on a random start before anything is judged.
     task automatic power_on();
+      #(0.1ns);
       rst_n = 1'b0;
       ring_rst_n = 1'b0;
       #(47.3ns);
