@@ -167,7 +167,7 @@ Second round
      - high
      - No write is issued to a slice while any port buffers an older write
        for that slice. Age among buffered requests is kept by an age matrix.
-     - bench ``ordering``
+     - bench ``ordering``, messages model
    * - S5
      - Write A's WRITE_DONE waits at a busy port while a later hub write B to
        the same page completes and leaves first.
@@ -184,4 +184,36 @@ Second round
        the ring side advances at every core reset. An acknowledgment from
        another epoch is stray. The system must still discard
        acknowledgments older than three core resets.
-     - bench ``ack_errors``
+     - bench ``ack_errors``, messages model
+
+Found by the models
+-------------------
+
+The protocol models (see the model note) found two more hazards after the
+review rounds. Both are fixed in the design or the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A write that needs no collapse completes at once, but its hub release
+       waits at a busy port. The aging sweep clears its write age meanwhile,
+       and another peer is granted a copy from before the write.
+     - high
+     - No grant while any write to the page holds a pending-write entry.
+     - messages model, bench ``collapse_release``
+   * - M2
+     - Four back-to-back writes to one page with no completion. The fourth
+       is issued at the edge where the third takes the last entry, and
+       decides with the table full.
+     - medium
+     - The RTL allocates the entry at the read edge, so the next issue
+       decision, two cycles later, already sees a full table. The model's
+       issue rule was corrected to match.
+     - pipeline model, bench ``full_table``

@@ -30,9 +30,37 @@ step() {
   grep -E '^(PASS|FAIL|SIGNOFF) ' "$log" | grep -v '^PASS  ' | head -n 20 || true
 }
 
+# A background step records its exit status, and is judged after the others.
+background() {
+  local name=$1
+  shift
+  echo "== $name (background): $*"
+  ( local start=$SECONDS
+    "$@" > "$CI_DIR/$name.log" 2>&1
+    echo "$? $((SECONDS - start))" > "$CI_DIR/$name.status" ) &
+}
+
+judge() {
+  local name=$1
+  local log=$CI_DIR/$name.log
+  local status seconds
+  read -r status seconds < "$CI_DIR/$name.status" || status=1
+  if [ "$status" = 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name (${seconds:-?} s)"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+    echo "FAIL $name, last lines of $log:"
+    tail -n 25 "$log"
+  fi
+  grep -E '^(PASS|FAIL|SIGNOFF) ' "$log" | grep -v '^PASS  ' | head -n 20 || true
+}
+
 # FUNCTION
-step slice_function signoff run signoff/rre_slice.toml --only "$FUNCTION_CHECKS" --out "$CI_DIR/signoff_slice_function"
-step top_function signoff run signoff/methone_rre.toml --only "$FUNCTION_CHECKS" --out "$CI_DIR/signoff_top_function"
+# The two levels' bench, coverage and mutation runs go on beside the layout steps.
+background slice_function signoff run signoff/rre_slice.toml -j 4 --only "$FUNCTION_CHECKS" --out "$CI_DIR/signoff_slice_function"
+background top_function signoff run signoff/methone_rre.toml -j 4 --only "$FUNCTION_CHECKS" --out "$CI_DIR/signoff_top_function"
 
 # SLICE THROUGH GLOBAL PLACEMENT
 step slice_place make ci-place-rre_slice
@@ -47,6 +75,10 @@ step slice_views make views-rre_slice
 step top_place make place-methone_rre
 step top_early signoff run signoff/methone_rre.toml --early build/methone_rre/place/placed.def --out "$CI_DIR/signoff_top_early"
 step floorplan make check-floorplan-methone_rre
+
+wait
+judge slice_function
+judge top_function
 
 echo
 if [ "$failed" -ne 0 ]; then
