@@ -18,3 +18,8 @@ help:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# SIGN-OFF OF EVERY LEVEL
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Rebuilds every level to GDS, runs the sign-off command at each level, slice
+# first, and then the project's own checks. Every step runs, and the last line
+# counts them: a failure here is the next work, not a reason to stop.
+set -u
+cd "$(dirname "$0")/.."
+
+OUT=${BUILD:-build}/signoff_all
+mkdir -p "$OUT"
+passed=0
+failed=0
+failed_steps=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$OUT/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), see $OUT/$name.log"
+  fi
+  grep -E '^SIGNOFF ' "$OUT/$name.log" || true
+}
+
+# LEVELS
+step slice_layout make final-rre_slice views-rre_slice
+step slice_signoff signoff run signoff/rre_slice.toml --out "$OUT/rre_slice"
+step top_layout make final-methone_rre
+step top_signoff signoff run signoff/methone_rre.toml --out "$OUT/methone_rre"
+
+# OWN CHECKS
+step own_checks make verif
+step flat_timing make flat-timing
+step floorplan make check-floorplan-methone_rre
+
+echo
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps: ${failed_steps[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
