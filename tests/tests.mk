@@ -116,3 +116,58 @@ slvt-share: $(SLICE_BUILD)/final/final.odb
 # The bad input is the slice's own netlist against a limit below its share.
 slvt-share-fault: $(SLICE_BUILD)/final/final.odb
 	$(call slvt_run,slvt-share-fault,0.05,$(SLICE_BUILD)/final/final.v)
+
+# FLAT TIMING
+# Both levels' routed netlists and extracted parasitics in one session for each corner and mode,
+# the slice's netlist standing in for its view in every copy. The router's timer runs it, since
+# it reads the hierarchy many times faster than the open timer. Reports go to
+# build/verif/flat/CORNER/MODE, and a missing netlist or SPEF fails the run.
+FLAT = $(VERIF)/flat
+FLAT_MODES ?= func shift
+FLAT_TOP_NETLIST ?= $(TOP_BUILD)/final/final.v
+FLAT_TOP_SPEF ?= $(TOP_BUILD)/final/final.spef
+FLAT_SLICE_NETLIST ?= $(SLICE_BUILD)/final/final.v
+FLAT_SLICE_SPEF ?= $(SLICE_BUILD)/final/final.spef
+FLAT_DESIGN = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF)
+FLAT_SENSOR_LIB_slow = $(SENSOR_LIB)
+FLAT_SENSOR_LIB_fast = $(SENSOR_LIB_FAST)
+flat_figure = $$(sed -n 's/^$(1) //p' $$folder/summary.txt)
+
+# flat_run NAME, FOLDER, CORNER, MODES, PERIOD (empty for the SDC's own)
+define flat_run
+	@start=$$(date +%s); status=0; text="$(3)"; \
+	for input in $(FLAT_DESIGN); do \
+	  [ -f $$input ] || { echo "missing $$input"; status=1; text="$$text, missing $$input"; }; \
+	done; \
+	for mode in $(4); do \
+	  [ $$status = 0 ] || break; \
+	  folder=$(FLAT)/$(2)/$$mode; rm -rf $$folder; \
+	  FLAT_CORNER=$(3) FLAT_MODE=$$mode FLAT_PERIOD=$(5) OUT_DIR=$$folder THREADS=$(PNR_THREADS) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SENSOR_LIB=$(FLAT_SENSOR_LIB_$(3)) SDC_FILE=$(TOP_SDC) \
+	    TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+	    scripts/run_stage.sh $$folder flat_timing $(PNR_RUN) scripts/flat_timing.tcl || status=1; \
+	  if [ -f $$folder/summary.txt ]; then \
+	    [ "$(call flat_figure,failures)" = 0 ] || status=1; \
+	    sed -n 's/^failure //p' $$folder/summary.txt; \
+	    text="$$text, $$mode at $(call flat_figure,period_ps) ps: WNS $(call flat_figure,setup_wns_ps) ps,"; \
+	    text="$$text TNS $(call flat_figure,setup_tns_ps) ps, worst hold $(call flat_figure,hold_wns_ps) ps"; \
+	  else \
+	    status=1; text="$$text, $$mode: no result"; \
+	  fi; \
+	done; \
+	$(VERIF_RESULT) $(1) $$status "$$text, $$(( $$(date +%s) - start )) s"
+endef
+
+FLAT_SCRIPTS = scripts/flat_timing.tcl flow/common/liberty.tcl $(TOP_SDC)
+
+.PHONY: flat-timing flat-timing-slow flat-timing-fast flat-timing-fault
+flat-timing: flat-timing-slow flat-timing-fast
+
+flat-timing-slow flat-timing-fast: flat-timing-%: $(FLAT_SCRIPTS)
+	$(call flat_run,flat_timing_$*,$*,$*,$(FLAT_MODES))
+
+# The bad input is a clock period 10% shorter than the SDC's, which the layout was not built for.
+FLAT_FAULT_PERIOD ?= 1000
+flat-timing-fault: $(FLAT_SCRIPTS)
+	$(call flat_run,flat_timing_slow-fault,slow-fault,slow,func,$(FLAT_FAULT_PERIOD))
