@@ -67,3 +67,33 @@ hold at FF unless noted. Each run has a record beside this file.
      - 3,631 (trial)
      -
      - 258.8 x 512.2 um
+   * - r06
+     - 61b86a4
+     - rre_slice
+     - whole sign-off
+     - +32.3 ps
+     - 0
+     - +6.7 ps
+     - 0
+     - 0
+     - 26 of 27 checks passed
+   * - r07
+     - baa1441
+     - CI
+     - function checks, slice and top placement
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed
+   * - r08
+     - f71acdb
+     - flat, both levels
+     - routed top and slice
+     - +54.3 ps
+     - 0
+     - +3.3 ps
+     -
+     -
+     -
