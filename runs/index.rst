@@ -78,7 +78,7 @@ hold at FF unless noted. Each run has a record beside this file.
      - 0
      - 26 of 27 checks passed
    * - r07
-     - baa1441
+     - 5d051b2
      - CI
      - function checks, slice and top placement
      -

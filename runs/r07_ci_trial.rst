@@ -1,7 +1,7 @@
 r07 CI from a fresh clone
 =========================
 
-``.ci/run`` in a fresh clone of commit 5ebb607's parent, with an empty HOME
+``.ci/run`` in a fresh clone of commit 5d051b2, with an empty HOME
 and an empty build folder, on this machine while three other jobs ran.
 
 .. list-table::
