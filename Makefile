@@ -7,6 +7,7 @@ all: views
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tb/bench.mk
 include formal/model.mk
 include tests/tests.mk

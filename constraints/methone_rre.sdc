@@ -1,7 +1,8 @@
 # MODE
 # One of func and shift (sign-off), or flow (func with scan_en and scan_mode left free, so that
-# layout repairs hold on the shift paths too). The sign-off command names the mode in
-# SIGNOFF_MODE, and a session that names none gets flow.
+# layout repairs hold on the shift paths too), or views (flow without the driving cell, for the
+# hand-off timing views). The sign-off command names the mode in SIGNOFF_MODE, and a session that
+# names none gets flow.
 if {[info exists ::sdc_mode]} {
   set top_mode $::sdc_mode
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -11,7 +12,7 @@ if {[info exists ::sdc_mode]} {
 } else {
   set top_mode flow
 }
-if {$top_mode ni {func shift flow}} {
+if {$top_mode ni {func shift flow views}} {
   error "methone_rre.sdc: unknown mode $top_mode"
 }
 
@@ -40,7 +41,10 @@ if {$top_mode eq "shift"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# A timing view leaves the driver to its user, because the model would count it into every arc.
+if {$top_mode ne "views"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
