@@ -28,10 +28,12 @@ step() {
 }
 
 # LEVELS
+# Whole runs write to the sign-off command's own folders (build/signoff/NAME),
+# where the top's levels check finds the slice's verdict.
 step slice_layout make final-rre_slice views-rre_slice
-step slice_signoff signoff run signoff/rre_slice.toml --out "$OUT/rre_slice"
+step slice_signoff signoff run signoff/rre_slice.toml
 step top_layout make final-methone_rre
-step top_signoff signoff run signoff/methone_rre.toml --out "$OUT/methone_rre"
+step top_signoff signoff run signoff/methone_rre.toml
 
 # OWN CHECKS
 step own_checks make verif
