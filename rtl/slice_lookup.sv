@@ -379,7 +379,9 @@ module slice_lookup
     .directory_replica    (compare_directory_replica)
   );
 
-  assign search = issued_valid && issued_write && !issued_replay;
+  // Reads search the table too, because no grant may be given while a write to
+  // the page holds an entry.
+  assign search = issued_valid && (issued_read || (issued_write && !issued_replay));
   assign search_page = issued_page;
 
   // COMPARE REGISTER
