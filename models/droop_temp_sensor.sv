@@ -12,4 +12,9 @@ module droop_temp_sensor (
 
   assign droop_alarm = sensor_stim_pkg::droop_alarm;
 
+  // The testbench checks the configuration pins against the SENSOR_CFG register.
+  always_comb begin
+    sensor_stim_pkg::cfg_seen = cfg;
+  end
+
 endmodule

@@ -967,6 +967,87 @@ module methone_rre_tb;
       done_log.delete();
     endfunction
 
+    // PAGES IN UNUSED SETS
+    // Directed sequences that count on filter replacement or a free directory way take a set that
+    // the reference model shows empty, and claim it so that no later page shares it.
+    bit claimed [int];
+
+    function automatic bit set_empty(int s, int set);
+      if (claimed.exists(s * 256 + set)) return 1'b0;
+      for (int w = 0; w < 4; w++) begin
+        if (model.filter[s][set][w].valid || model.dir[s][set][w].state != DIR_INVALID) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    function automatic logic [31:0] page_in_empty_set(int s);
+      int set = rnd(256);
+      for (int tries = 0; tries < 256 && !set_empty(s, set); tries++) set = (set + 1) % 256;
+      if (!set_empty(s, set)) fail($sformatf("bench: slice %0d has no unused set left", s));
+      claimed[s * 256 + set] = 1'b1;
+      page_seq++;
+      return make_page(s, set, 21'h100000 + page_seq);
+    endfunction
+
+    // WAITING ON PARTS OF THE TRAFFIC
+    task automatic wait_answered(int port, int limit);
+      int waited = 0;
+      while (model.link_open[port].num() > 0 || queue_size(port) > 0 || src_busy[port]) begin
+        step(1);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("%0d requests on link_req%0d not answered within %0d edges", model.link_open[port].num(), port, limit));
+          return;
+        end
+      end
+    endtask
+
+    task automatic wait_done(logic [31:0] page, int count, int limit);
+      int waited = 0;
+      while (done_count(page) < count) begin
+        step(1);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("page %h completed %0d of %0d requests within %0d edges", page, done_count(page), count, limit));
+          return;
+        end
+      end
+    endtask
+
+    // Collapses held open by their acknowledgments have all sent their invalidations once none has
+    // come for 300 edges.
+    task automatic wait_invalidations_settle();
+      int quiet_edges = 0;
+      int waited = 0;
+      int seen = inv_log.size();
+      while (quiet_edges < 300 && waited < 5000) begin
+        step(1);
+        waited++;
+        quiet_edges = (inv_log.size() == seen) ? quiet_edges + 1 : 0;
+        seen = inv_log.size();
+      end
+    endtask
+
+    task automatic wait_sources(int limit);
+      int waited = 0;
+      while (!sources_idle()) begin
+        step(1);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("requests still offered after %0d edges", limit));
+          return;
+        end
+      end
+    endtask
+
+    // The aging sweep visits one set per lookup slot at an interval of 1, so three passes over 256 sets
+    // bring every written age back to 0 within about 1,540 edges of an idle slice.
+    task automatic sweep_ages();
+      reg_write(REG_AGE_INTERVAL, 16'd1);
+      step(1700);
+      reg_write(REG_AGE_INTERVAL, 16'd0);
+    endtask
+
     // RING ACCESS
     task automatic ring_packet(logic [15:0] header, logic [15:0] data, output logic [15:0] out_header,
                                output logic [15:0] out_data);
@@ -1008,12 +1089,19 @@ module methone_rre_tb;
       return sensor_stim_pkg::code;
     endfunction
 
+    function automatic void check_sensor_pins();
+      if (sensor_stim_pkg::cfg_seen !== model.sensor_cfg) begin
+        fail($sformatf("sensor: cfg pins show %h, SENSOR_CFG holds %h", sensor_stim_pkg::cfg_seen, model.sensor_cfg));
+      end
+    endfunction
+
     task automatic reg_check(logic [7:0] addr);
       bit ok;
       logic [15:0] value;
       logic [15:0] expected;
       bit known;
       reg_access(1'b0, addr, 16'h0000, ok, value);
+      if (addr == REG_SENSOR_CFG) check_sensor_pins();
       known = model.reg_read(addr, core_init, droop_expected, sensor_code_now(), expected);
       if (!known) begin
         if (ok) fail($sformatf("ring: read of unused address %h answered OK with %h", addr, value));
@@ -1033,6 +1121,7 @@ module methone_rre_tb;
         fail($sformatf("ring: write of %h to register %h answered data %h", data, addr, value));
       end
       model.reg_write(addr, data);
+      if (addr == REG_SENSOR_CFG) check_sensor_pins();
     endtask
 
     task automatic check_core_regs();
@@ -1331,6 +1420,142 @@ module methone_rre_tb;
     endtask
 
     // TEST: FULL PENDING-WRITE TABLE
+    function automatic int requests_waiting(int port);
+      return model.link_open[port].num() + queue_size(port) + int'(src_busy[port]);
+    endfunction
+
+    // Writes to one page go in one at a time with their completions held on link_rsp1 and hub_release.
+    // A read of another page of the slice follows each one on link port 0, and the first read that
+    // gets no answer shows that the last write took the last entry.
+    task automatic fill_table(int s, output int taken);
+      logic [31:0] page = page_in_empty_set(s);
+      bit stopped = 1'b0;
+      $display("full_table: writes to one page of slice %0d with every completion held, until the slice stops taking requests", s);
+      taken = 0;
+      clear_logs();
+      ready_mode[RSP1] = READY_LOW;
+      ready_mode[REL] = READY_LOW;
+      for (int i = 0; i < 40 && !stopped; i++) begin
+        int waited = 0;
+        if (i % 2 == 0) send_write(LINK1, 3'(i % 8), page);
+        else send_hub(page);
+        step(12);
+        send_read(LINK0, 3'd5, page_in_empty_set(s), RSP_READ_HOME);
+        while (requests_waiting(LINK0) > 0 && waited < 80) begin
+          step(1);
+          waited++;
+        end
+        taken++;
+        stopped = (requests_waiting(LINK0) > 0);
+      end
+      if (!stopped) fail($sformatf("full_table: slice %0d took 40 writes to one page with no completion", s));
+      $display("full_table: slice %0d stopped taking requests after %0d writes", s, taken);
+
+      $display("full_table: one more write and later requests to slice %0d wait, other slices go on", s);
+      send_hub(page);
+      for (int i = 1; i < 8; i++) send_read(LINK0, 3'd6, fresh_page((s + i) % 8), RSP_READ_HOME);
+      step(150);
+      if (requests_waiting(LINK0) != 1) fail($sformatf("full_table: %0d reads on link_req0 waiting, only the one for the full slice should", requests_waiting(LINK0)));
+      send_read(LINK0, 3'd6, page_in_empty_set(s), RSP_READ_HOME);
+      send_write(LINK1, 3'd3, page);
+      step(200);
+      if (done_count(page) != 0) fail($sformatf("full_table: page %h completed a write while its first completion was held", page));
+      if (requests_waiting(LINK0) != 2) fail("full_table: a read of the full slice was answered while the table was full");
+      ready_mode[RSP1] = READY_ALWAYS;
+      ready_mode[REL] = READY_ALWAYS;
+      quiet();
+      if (done_count(page) != taken + 2) fail($sformatf("full_table: page %h completed %0d of %0d writes", page, done_count(page), taken + 2));
+    endtask
+
+    task automatic burst_full(int s, int table_size);
+      logic [31:0] page = page_in_empty_set(s);
+      $display("full_table: %0d back-to-back writes to one page of slice %0d with completions held (RESERVE_IN_FLIGHT)", table_size + 1, s);
+      clear_logs();
+      ready_mode[RSP1] = READY_LOW;
+      ready_mode[REL] = READY_LOW;
+      for (int i = 0; i <= table_size; i++) begin
+        if (i % 2 == 0) send_write(LINK1, 3'(i % 8), page);
+        else send_hub(page);
+      end
+      wait_sources(300);
+      step(50);
+      send_read(LINK0, 3'd5, page_in_empty_set(s), RSP_READ_HOME);
+      step(150);
+      if (done_count(page) != 0 || requests_waiting(LINK0) != 1) fail($sformatf("full_table: slice %0d answered while its table was full", s));
+      ready_mode[RSP1] = READY_ALWAYS;
+      ready_mode[REL] = READY_ALWAYS;
+      quiet();
+      if (done_count(page) != table_size + 1) fail($sformatf("full_table: page %h completed %0d of %0d writes", page, done_count(page), table_size + 1));
+    endtask
+
+    // A completion frees its own entry alone. Each slice's first write completes on port k, and up to
+    // seven writes to other pages complete at once with WRITE_DONE held on another link port. Collapses
+    // held open fill the rest of the table, so that over both orders the held writes take every entry.
+    task automatic held_round(int k, bit fillers_first, int table_size);
+      int held = (k == RSP0) ? RSP1 : RSP0;
+      int probe = (k == REL) ? LINK1 : k;
+      int writes = (table_size - 1 < 7) ? table_size - 1 : 7;
+      int filler_count = fillers_first ? table_size - 1 - writes : 0;
+      logic [31:0] first [8];
+      logic [31:0] later [8][7];
+      logic [31:0] fillers [$];
+      string order = fillers_first ? "after" : "before";
+      $display("full_table: a completion on %s frees only its own entry, %0d held writes %s it, %0d open collapses (M1)",
+               sink_name(k), writes, order, filler_count);
+      configure(1, 0);
+      for (int s = 0; s < 8; s++) begin
+        for (int i = 0; i < filler_count; i++) begin
+          logic [31:0] page = page_in_empty_set(s);
+          fillers.push_back(page);
+          send_read(i % 2, 3'd7, page, RSP_REPLICA_GRANT);
+        end
+        first[s] = page_in_empty_set(s);
+        for (int i = 0; i < writes; i++) later[s][i] = page_in_empty_set(s);
+      end
+      quiet();
+      clear_logs();
+      ready_mode[k] = READY_LOW;
+      ready_mode[held] = READY_LOW;
+      foreach (fillers[i]) begin
+        ack_hold_page[fillers[i]] = 1'b1;
+        send_hub(fillers[i]);
+      end
+      foreach (fillers[i]) wait_inv(fillers[i], 7);
+      for (int pass = 0; pass < 2; pass++) begin
+        bit send_first = ((pass == 0) == fillers_first);
+        for (int s = 0; s < 8; s++) begin
+          if (!send_first) begin
+            for (int i = 0; i < writes; i++) send_write(held, 3'(2 + i % 5), later[s][i]);
+          end else if (k == REL) begin
+            send_hub(first[s]);
+          end else begin
+            send_write(k, 3'd1, first[s]);
+          end
+        end
+        wait_sources(1000);
+        step(30);
+      end
+
+      sweep_ages();
+      for (int s = 0; s < 8; s++) begin
+        if (done_count(first[s]) != 0) fail($sformatf("full_table: page %h completed while %s was held", first[s], sink_name(k)));
+        for (int i = 0; i < writes; i++) begin
+          if (done_count(later[s][i]) != 0) fail($sformatf("full_table: page %h completed while %s was held", later[s][i], sink_name(held)));
+        end
+      end
+      ready_mode[k] = READY_ALWAYS;
+      for (int s = 0; s < 8; s++) wait_done(first[s], 1, 1000);
+      step(20);
+      for (int s = 0; s < 8; s++) begin
+        for (int i = 0; i < writes; i++) send_read(probe, 3'd3, later[s][i], RSP_READ_HOME);
+        send_read(probe, 3'd3, first[s], RSP_REPLICA_GRANT);
+      end
+      wait_answered(probe, 3000);
+      ready_mode[held] = READY_ALWAYS;
+      foreach (fillers[i]) ack_hold_page.delete(fillers[i]);
+      quiet();
+    endtask
+
     task automatic test_full_table();
       $display("full_table: many writes to one page with sharers fill the table, every waiting write replays, all drain in order (R4, decision a)");
       power_on();
@@ -1373,9 +1598,163 @@ module methone_rre_tb;
         for (int k = 0; k < 4; k++) ready_mode[k] = READY_ALWAYS;
         ack_shuffle = 1'b0;
       end
+
+      begin
+        int table_size;
+        int other = 1 + rnd(7);
+        configure(4, 0);
+        fill_table(0, table_size);
+        burst_full(0, table_size);
+        burst_full(other, table_size);
+        held_round(REL, 1'b0, table_size);
+        held_round(REL, 1'b1, table_size);
+        held_round(RSP0, 1'b0, table_size);
+        held_round(RSP0, 1'b1, table_size);
+        held_round(RSP1, 1'b0, table_size);
+        held_round(RSP1, 1'b1, table_size);
+      end
     endtask
 
     // TEST: COLLAPSE AND RELEASE
+    // A write that completes at once keeps its entry while its hub release or WRITE_DONE waits at the
+    // port, long enough for aging to clear its write age. Reads of the page stay READ_HOME past
+    // THRESHOLD until the handshake, and are granted after it.
+    task automatic grant_window();
+      logic [31:0] hub_page [8];
+      logic [31:0] peer_page [8];
+      $display("collapse_release: no grant while a completed write waits at its port after aging, hub and peer writes in every slice (M1, GRANT_WAITS_FOR_WRITES)");
+      sinks(READY_ALWAYS);
+      configure(2, 0);
+      for (int s = 0; s < 8; s++) begin
+        hub_page[s] = page_in_empty_set(s);
+        peer_page[s] = page_in_empty_set(s);
+        send_read(LINK0, 3'd0, hub_page[s], RSP_READ_HOME);
+        send_read(LINK1, 3'd0, peer_page[s], RSP_READ_HOME);
+      end
+      quiet();
+      ready_mode[REL] = READY_LOW;
+      ready_mode[RSP0] = READY_LOW;
+      for (int s = 0; s < 8; s++) begin
+        send_hub(hub_page[s]);
+        send_write(LINK0, 3'd4, peer_page[s]);
+      end
+      wait_sources(500);
+      sweep_ages();
+      if (!snk_valid_now[REL] || !snk_valid_now[RSP0]) fail("collapse_release: held writes show no hub release or WRITE_DONE");
+      for (int round = 0; round < 4; round++) begin
+        for (int s = 0; s < 8; s++) begin
+          send_read(LINK1, 3'd1, hub_page[s], RSP_READ_HOME);
+          send_read(LINK1, 3'd2, peer_page[s], RSP_READ_HOME);
+        end
+        wait_answered(LINK1, 1000);
+      end
+      step(2 * model.lookup_window);
+      if (model.outstanding() != 16) fail($sformatf("collapse_release: %0d requests open while 16 writes are held", model.outstanding()));
+      ready_mode[REL] = READY_ALWAYS;
+      ready_mode[RSP0] = READY_ALWAYS;
+      quiet();
+      for (int s = 0; s < 8; s++) begin
+        send_read(LINK1, 3'd1, hub_page[s], RSP_REPLICA_GRANT);
+        send_read(LINK0, 3'd2, peer_page[s], RSP_REPLICA_GRANT);
+      end
+      quiet();
+    endtask
+
+    // One trial of the grant boundary. The write to page x is given position fillers ahead of it, which
+    // hold entries in open collapses, so that it takes entry position. The filter row of x is replaced
+    // after the write, so that reads find it at age 0 and only the write's entry refuses the grant.
+    task automatic boundary_trial(int s, int position, int phase, logic [31:0] held [3], output int homes);
+      logic [31:0] x = page_in_empty_set(s);
+      logic [31:0] q [4];
+      int count = 0;
+      for (int i = 0; i < 4; i++) q[i] = fresh_in_set(x);
+      for (int i = 0; i < 3; i++) send_read(LINK0, 3'd6, q[i], RSP_READ_HOME);
+      quiet();
+      clear_logs();
+      for (int i = 0; i < position; i++) begin
+        ack_hold_page[held[i]] = 1'b1;
+        send_hub(held[i]);
+      end
+      for (int i = 0; i < position; i++) wait_inv(held[i], 7);
+      ready_mode[REL] = READY_LOW;
+      send_hub(x);
+      wait_sources(200);
+      step(20);
+      send_read(LINK0, 3'd6, q[3], RSP_READ_HOME);
+      wait_answered(LINK0, 500);
+      clear_logs();
+
+      // Reads follow at the slot rate, and the handshake falls at edge 26 or 27 of the stream.
+      while ((cycle - release_edge) % 2 != 0) step(1);
+      for (int i = 0; i < 28; i++) begin
+        send_read(LINK0, 3'(i % 8), x, -1);
+        if (i == 12) begin
+          step(phase);
+          ready_mode[REL] = READY_ALWAYS;
+          step(2 - phase);
+        end else begin
+          step(2);
+        end
+      end
+      wait_answered(LINK0, 1000);
+      for (int i = 0; i < position; i++) ack_hold_page.delete(held[i]);
+      quiet();
+
+      homes = -1;
+      foreach (done_log[i]) begin
+        if (done_log[i].page == x && done_log[i].source == LINK0) begin
+          if (done_log[i].code != RSP_READ_HOME) begin
+            homes = count;
+            break;
+          end
+          count++;
+        end
+      end
+    endtask
+
+    // Freeing an entry at its completion handshake must not depend on the entry's number, so the
+    // stream's first grant comes after the same number of READ_HOME answers at every position.
+    task automatic grant_boundary();
+      int slices [2];
+      int homes [2][2][4];
+      logic [31:0] fillers [2][12];
+      int next_filler;
+      slices[0] = 0;
+      slices[1] = 1 + rnd(7);
+      $display("collapse_release: the first grant after a held write's handshake is the same for entries 0 to 3, slices %0d and %0d",
+               slices[0], slices[1]);
+      configure(1, 0);
+      for (int k = 0; k < 2; k++) begin
+        for (int i = 0; i < 12; i++) begin
+          fillers[k][i] = page_in_empty_set(slices[k]);
+          send_read(i % 2, 3'd7, fillers[k][i], RSP_REPLICA_GRANT);
+        end
+      end
+      quiet();
+      configure(2, 0);
+      for (int k = 0; k < 2; k++) begin
+        next_filler = 0;
+        for (int phase = 0; phase < 2; phase++) begin
+          for (int position = 0; position < 4; position++) begin
+            logic [31:0] held [3] = '{3{32'h0}};
+            for (int i = 0; i < position; i++) held[i] = fillers[k][next_filler + i];
+            next_filler += position;
+            boundary_trial(slices[k], position, phase, held, homes[k][phase][position]);
+          end
+          $display("collapse_release: slice %0d phase %0d: READ_HOME answers before the first grant %0d %0d %0d %0d",
+                   slices[k], phase, homes[k][phase][0], homes[k][phase][1], homes[k][phase][2], homes[k][phase][3]);
+          for (int position = 0; position < 4; position++) begin
+            if (homes[k][phase][position] < 0) begin
+              fail($sformatf("collapse_release: slice %0d entry %0d: no grant after the held write's handshake", slices[k], position));
+            end else if (homes[k][phase][position] != homes[k][phase][0]) begin
+              fail($sformatf("collapse_release: slice %0d phase %0d: first grant after %0d READ_HOME with the write in entry %0d, %0d in entry 0",
+                             slices[k], phase, homes[k][phase][position], position, homes[k][phase][0]));
+            end
+          end
+        end
+      end
+    endtask
+
     task automatic test_collapse_release();
       logic [31:0] page;
       logic [31:0] other;
@@ -1384,28 +1763,68 @@ module methone_rre_tb;
       configure(1, 0);
       sinks(READY_RANDOM, 75);
 
-      $display("collapse_release: a non-sharer writer is not left as owner (R1)");
-      page = fresh_page();
-      make_shared(page, 8'h10);
-      send_write(LINK1, 3'd2, page);
-      quiet();
-      send_read(LINK0, 3'd2, page, RSP_READ_HOME);
-      send_read(LINK1, 3'd4, page, RSP_READ_HOME);
-      quiet();
-      page = fresh_page();
-      make_shared(page, 8'h50);
-      send_write(LINK0, 3'd4, page);
-      quiet();
-      send_read(LINK1, 3'd4, page, RSP_REPLICA);
-      send_read(LINK0, 3'd6, page, RSP_READ_HOME);
-      quiet();
-      page = fresh_page();
-      make_shared(page, 8'h03);
-      send_hub(page);
-      quiet();
-      send_read(LINK0, 3'd0, page, RSP_READ_HOME);
-      send_read(LINK1, 3'd1, page, RSP_READ_HOME);
-      quiet();
+      $display("collapse_release: a non-sharer writer is not left as owner, a sharer writer keeps its copy, in every slice (R1)");
+      for (int s = 0; s < 8; s++) begin
+        page = fresh_page(s);
+        make_shared(page, 8'h10);
+        send_write(LINK1, 3'd2, page);
+        quiet();
+        send_read(LINK0, 3'd2, page, RSP_READ_HOME);
+        send_read(LINK1, 3'd4, page, RSP_READ_HOME);
+        quiet();
+        page = fresh_page(s);
+        make_shared(page, 8'h50);
+        send_write(LINK0, 3'd4, page);
+        quiet();
+        send_read(LINK1, 3'd4, page, RSP_REPLICA);
+        send_read(LINK0, 3'd6, page, RSP_READ_HOME);
+        quiet();
+        page = fresh_page(s);
+        make_shared(page, 8'h03);
+        send_hub(page);
+        quiet();
+        send_read(LINK0, 3'd0, page, RSP_READ_HOME);
+        send_read(LINK1, 3'd1, page, RSP_READ_HOME);
+        quiet();
+      end
+
+      $display("collapse_release: the writer-was-sharer bit of every pending-write entry, both ways, in every slice (R1)");
+      for (int round = 0; round < 2; round++) begin
+        logic [31:0] pages [$];
+        bit writer_held [$];
+        for (int e = 0; e < 12; e++) begin
+          for (int s = 0; s < 8; s++) begin
+            page = page_in_empty_set(s);
+            pages.push_back(page);
+            writer_held.push_back((e + round) % 2 == 1);
+            if ((e + round) % 2 == 1) send_read(LINK0, 3'd4, page, RSP_REPLICA_GRANT);
+            send_read(LINK1, 3'd6, page, RSP_REPLICA_GRANT);
+          end
+        end
+        quiet();
+        clear_logs();
+        foreach (pages[i]) begin
+          ack_hold_page[pages[i]] = 1'b1;
+          send_write(i % 2, 3'd4, pages[i]);
+        end
+        wait_invalidations_settle();
+        if (inv_count(pages[pages.size() - 1]) != 1) fail("collapse_release: the last write of the round never collapsed");
+        foreach (pages[i]) ack_hold_page.delete(pages[i]);
+        quiet();
+        foreach (pages[i]) send_read(i % 2, 3'd4, pages[i], writer_held[i] ? RSP_REPLICA : RSP_READ_HOME);
+        quiet();
+      end
+
+      $display("collapse_release: a read right behind a grant of its page sees the grant through the bypass (BYPASS)");
+      for (int s = 0; s < 8; s++) begin
+        page = page_in_empty_set(s);
+        other = fresh_in_set(page);
+        send_read(LINK0, 3'd1, page, RSP_REPLICA_GRANT);
+        send_read(LINK0, 3'd1, page, RSP_REPLICA);
+        send_read(LINK0, 3'd2, other, RSP_REPLICA_GRANT);
+        send_read(LINK0, 3'd2, page, RSP_REPLICA_GRANT);
+        quiet();
+      end
 
       $display("collapse_release: reads of a collapsing page answer READ_HOME, even from a sharer");
       page = fresh_page();
@@ -1525,19 +1944,36 @@ module methone_rre_tb;
         quiet();
       end
 
-      $display("collapse_release: the read count saturates at 255");
+      $display("collapse_release: the read count saturates at 255, in every way of every slice");
       configure(255, 0);
-      page = fresh_page();
-      for (int i = 0; i < 253; i++) send_read(i % 2, 3'd1, page, RSP_READ_HOME);
-      quiet(4000);
-      send_read(LINK0, 3'd1, page, RSP_READ_HOME);
-      quiet();
-      send_read(LINK1, 3'd1, page, RSP_REPLICA_GRANT);
-      quiet();
-      send_read(LINK0, 3'd2, page, RSP_REPLICA_GRANT);
-      quiet();
-      send_read(LINK1, 3'd3, page, RSP_REPLICA_GRANT);
-      quiet();
+      begin
+        logic [31:0] counted [8][4];
+        for (int s = 0; s < 8; s++) begin
+          counted[s][0] = page_in_empty_set(s);
+          for (int w = 1; w < 4; w++) counted[s][w] = fresh_in_set(counted[s][0]);
+          for (int w = 0; w < 4; w++) send_read(LINK0, 3'd1, counted[s][w], RSP_READ_HOME);
+        end
+        quiet();
+        for (int i = 1; i < 253; i++) begin
+          for (int s = 0; s < 8; s++) begin
+            for (int w = 0; w < 4; w++) send_read((i + w) % 2, 3'd1, counted[s][w], RSP_READ_HOME);
+          end
+        end
+        quiet(12000);
+        for (int s = 0; s < 8; s++) begin
+          for (int w = 0; w < 4; w++) send_read(w % 2, 3'd1, counted[s][w], RSP_READ_HOME);
+        end
+        quiet();
+        for (int peer = 1; peer < 5; peer++) begin
+          for (int s = 0; s < 8; s++) begin
+            for (int w = 0; w < 4; w++) send_read((w + peer) % 2, 3'(peer), counted[s][w], RSP_REPLICA_GRANT);
+          end
+          quiet();
+        end
+      end
+
+      grant_window();
+      grant_boundary();
     endtask
 
     // TEST: ACKNOWLEDGMENT ERRORS
@@ -1673,6 +2109,37 @@ module methone_rre_tb;
       quiet();
       reg_check(REG_STRAY_ACKS);
       reg_check(REG_ERROR);
+
+      $display("ack_errors: an acknowledgment from a peer that was not invalidated is stray, in every slice and entry (R7)");
+      configure(1, 0);
+      begin
+        logic [31:0] pages [$];
+        bit pairs [int];
+        for (int e = 0; e < 12; e++) begin
+          for (int s = 0; s < 8; s++) pages.push_back(page_in_empty_set(s));
+        end
+        foreach (pages[i]) send_read(i % 2, 3'd1, pages[i], RSP_REPLICA_GRANT);
+        quiet();
+        clear_logs();
+        foreach (pages[i]) begin
+          ack_hold_page[pages[i]] = 1'b1;
+          send_hub(pages[i]);
+        end
+        wait_invalidations_settle();
+        foreach (inv_log[i]) begin
+          ack = {4'h0, inv_log[i].data[43:0]};
+          ack[41:39] = 3'd5;
+          ack_inject.push_back(ack);
+          pairs[int'(inv_log[i].data[38:32])] = 1'b1;
+        end
+        while (ack_inject.size() > 0 || src_busy[ACK]) step(1);
+        step(20);
+        $display("ack_errors: %0d stray acknowledgments over %0d slice and entry pairs", inv_log.size(), pairs.num());
+        reg_check(REG_STRAY_ACKS);
+        reg_check(REG_ERROR);
+        ack_hold_page.delete();
+        quiet();
+      end
     endtask
 
     // TEST: RESETS
@@ -1728,6 +2195,7 @@ module methone_rre_tb;
       logic [15:0] value;
       logic [15:0] header;
       $display("resets: each reset alone in mid-traffic after odd and even ring accesses (R8), invalid tables after a core reset (R9)");
+      $display("resets: requests in flight at a core reset get no response or release (RESET_DROPS_RESPONSES)");
       power_on();
       sensor_stim_pkg::code = 12'h6B1;
       configure(2, 0);
@@ -1863,7 +2331,7 @@ module methone_rre_tb;
       logic [7:0] read_only [4] = '{REG_ID, REG_SENSOR_CODE, REG_RESET_EPOCH, REG_STATUS};
       logic [31:0] page;
       int waited;
-      $display("ring_registers: every register, reset values, widths, W1C, saturation, unused addresses, hops");
+      $display("ring_registers: every register, reset values, widths, W1C, saturation, unused addresses, hops, SENSOR_CFG at the sensor's pins");
       sensor_stim_pkg::code = 12'h3A5;
       power_on();
       ring_ready_pct = 60;
@@ -1875,6 +2343,10 @@ module methone_rre_tb;
 
       reg_write(REG_SENSOR_CFG, 16'hFFA5);
       reg_check(REG_SENSOR_CFG);
+      for (int b = 0; b < 8; b++) begin
+        reg_write(REG_SENSOR_CFG, 16'h0001 << b);
+        reg_write(REG_SENSOR_CFG, 16'hFF00 | (16'h00FF & ~(16'h0001 << b)));
+      end
       reg_write(REG_THRESHOLD, 16'hABCD);
       reg_check(REG_THRESHOLD);
       reg_write(REG_AGE_INTERVAL, 16'hBEEF);

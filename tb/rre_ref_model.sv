@@ -30,6 +30,7 @@ package rre_ref_pkg;
     bit [15:0]   codes;            // acceptable response codes, one bit per code
     bit          deferred;         // read whose table update waits for its response
     bit          suspect;          // an invalidation of its peer and page went out first
+    bit          held_back;        // read refused a grant because a write to its page held an entry
     bit          collapses;
     bit [7:0]    expected_peers;
   endclass
@@ -79,6 +80,9 @@ package rre_ref_pkg;
     bit [31:0]   heads_due [$];
     bit [31:0]   last_inv_page;
     bit          last_inv_valid;
+
+    // A read is looked up within this many edges of its acceptance while its slice is not congested.
+    int          lookup_window = 16;
 
     // COUNTS
     longint      now;
@@ -285,6 +289,29 @@ package rre_ref_pkg;
     endfunction
 
     // READS
+    // A write holds its entry from its lookup until its completion handshake. Writes accepted in the
+    // read's own edge may be looked up after it.
+    function bit write_holds(logic [31:0] page);
+      rre_page p;
+      if (!pages.exists(page)) return 1'b0;
+      p = pages[page];
+      foreach (p.writes[i]) if (p.writes[i].accepted < now) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Grant of a read whose count has already been raised.
+    function logic [15:0] grant_codes(logic [31:0] page);
+      int s = page[2:0];
+      int set = page[10:3];
+      logic [20:0] tag = page[31:11];
+      int fw = find_filter(s, set, tag);
+      int dw = find_dir(s, set, tag);
+      bit dir_ok = (dw >= 0) ? (dir[s][set][dw].state == DIR_SHARED) : (free_dir(s, set) >= 0);
+      if (fw < 0 || !dir_ok || int'(filter[s][set][fw].count) < int'(threshold)) return 16'h0000;
+      if (!age_may_be_zero(s, set, fw)) return 16'h0000;
+      return 16'(1) << RSP_REPLICA_GRANT;
+    endfunction
+
     function logic [15:0] read_codes(logic [31:0] page, logic [2:0] peer);
       int s = page[2:0];
       int set = page[10:3];
@@ -320,7 +347,6 @@ package rre_ref_pkg;
       int set = page[10:3];
       logic [20:0] tag = page[31:11];
       int fw;
-      int dw;
       if (code == RSP_REPLICA) begin
         replicas++;
         return;
@@ -336,22 +362,29 @@ package rre_ref_pkg;
         filter[s][set][fw].age = 2'd0;
         age_set[s][set][fw] = now;
       end
-      if (code == RSP_REPLICA_GRANT) begin
-        grants++;
-        filter[s][set][fw].age = 2'd0;
-        dw = find_dir(s, set, tag);
+      if (code == RSP_REPLICA_GRANT) grant_commit(page, peer);
+    endfunction
+
+    function void grant_commit(logic [31:0] page, logic [2:0] peer);
+      int s = page[2:0];
+      int set = page[10:3];
+      logic [20:0] tag = page[31:11];
+      int fw = find_filter(s, set, tag);
+      int dw;
+      grants++;
+      if (fw >= 0) filter[s][set][fw].age = 2'd0;
+      dw = find_dir(s, set, tag);
+      if (dw < 0) begin
+        dw = free_dir(s, set);
         if (dw < 0) begin
-          dw = free_dir(s, set);
-          if (dw < 0) begin
-            fail($sformatf("model: grant of page %h with a full directory set", page));
-            return;
-          end
-          dir[s][set][dw].tag = tag;
-          dir[s][set][dw].sharers = 8'h00;
+          fail($sformatf("model: grant of page %h with a full directory set", page));
+          return;
         end
-        dir[s][set][dw].state = DIR_SHARED;
-        dir[s][set][dw].sharers[peer] = 1'b1;
+        dir[s][set][dw].tag = tag;
+        dir[s][set][dw].sharers = 8'h00;
       end
+      dir[s][set][dw].state = DIR_SHARED;
+      dir[s][set][dw].sharers[peer] = 1'b1;
     endfunction
 
     // WRITES
@@ -489,7 +522,21 @@ package rre_ref_pkg;
       p.writes.delete(index);
       p.last_done = edge_now;
       writes_done++;
+      if (p.writes.size() == 0) release_reads(w.page, edge_now);
       start_head(p);
+    endfunction
+
+    // Reads accepted shortly before the last write's completion handshake may be looked up after it.
+    function void release_reads(logic [31:0] page, longint edge_now);
+      for (int port = 0; port < 2; port++) begin
+        rre_request open_requests [logic [15:0]] = link_open[port];
+        foreach (open_requests[tag]) begin
+          rre_request r = open_requests[tag];
+          if (r.kind == KIND_READ && r.held_back && r.page == page && edge_now - r.accepted <= lookup_window) begin
+            r.codes = r.codes | grant_codes(page);
+          end
+        end
+      end
     endfunction
 
     // ACCEPTANCE
@@ -508,6 +555,10 @@ package rre_ref_pkg;
       if (r.opcode == OP_READ) begin
         r.kind = KIND_READ;
         r.codes = read_codes(r.page, r.peer);
+        if (!r.codes[RSP_REPLICA] && write_holds(r.page)) begin
+          r.codes = 16'(1) << RSP_READ_HOME;
+          r.held_back = 1'b1;
+        end
         r.deferred = ($countones(r.codes) > 1);
         if (!r.deferred) read_commit(r.page, r.peer, r.codes[RSP_REPLICA] ? RSP_REPLICA :
                                      r.codes[RSP_REPLICA_GRANT] ? RSP_REPLICA_GRANT : RSP_READ_HOME);
@@ -576,6 +627,7 @@ package rre_ref_pkg;
       if (r.kind == KIND_READ) begin
           reads_done++;
           if (r.deferred && r.codes[code]) read_commit(r.page, r.peer, code);
+          else if (r.held_back && code == RSP_REPLICA_GRANT && r.codes[code]) grant_commit(r.page, r.peer);
           if (r.suspect && (code == RSP_REPLICA || code == RSP_REPLICA_GRANT)) begin
             fail($sformatf("link_rsp%0d: %0d to peer %0d for page %h completed after that peer's invalidation",
                            port, code, r.peer, r.page));
