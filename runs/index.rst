@@ -97,3 +97,23 @@ hold at FF unless noted. Each run has a record beside this file.
      -
      -
      -
+   * - r09
+     - see record
+     - methone_rre
+     - GDS, sign-off timing and layout
+     - +50.7 ps
+     - 0
+     - +3.7 ps
+     - 0
+     - 0
+     - 258.8 x 512.2 um, 45,528 cells
+   * - r10
+     - 0807f9b
+     - rre_slice
+     - whole sign-off, PASS
+     - +35.5 ps
+     - 0
+     - +7.4 ps
+     - 0
+     - 0
+     - 105.4 x 90.7 um, 11,639 cells
