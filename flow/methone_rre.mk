@@ -69,3 +69,53 @@ $(TOP_BUILD)/place/floorplan_check.txt: $(TOP_BUILD)/place/place.odb scripts/che
 floorplan-methone_rre: $(TOP_BUILD)/floorplan/top.png $(TOP_BUILD)/pdn/pdn.odb $(TOP_BUILD)/ir/ir.rpt
 place-methone_rre: $(TOP_BUILD)/place/top.png
 check-floorplan-methone_rre: $(TOP_BUILD)/place/floorplan_check.txt
+
+# CLOCK TREE TO FILL
+# From the tree on, the stages load a slow and a fast view of each macro, and the router's own
+# stages may use more threads than the rest. The ECO stage repairs the nets that break a limit
+# once extracted.
+TOP_ROUTE_THREADS ?= 8
+SLICE_LIB_FAST ?= $(BUILD)/rre_slice/views/rre_slice_ff.lib
+SENSOR_LIB_FAST ?= views/droop_temp_sensor_ff.lib
+TOP_CORNERS := flow/methone_rre/corners.tcl
+TOP_ROUTE_ENV = $(TOP_ENV) SLICE_LIB_FAST=$(SLICE_LIB_FAST) SENSOR_LIB_FAST=$(SENSOR_LIB_FAST)
+
+# top_routed_stage NAME, PREVIOUS DATABASE, THREADS
+define top_routed_stage
+$(TOP_BUILD)/$(1)/inputs.sha256: $(2) FORCE
+	@STAMP_WORDS="$$(TOP_ROUTE_ENV) THREADS=$(3)" scripts/content_stamp.sh $$@ $(2) flow/methone_rre/$(1).tcl \
+	  $$(TOP_CORNERS) $$(FLOW_COMMON) $$(TOP_SETUP) $$(TOP_SDC) $$(TOP_VIEWS) $$(SLICE_LIB_FAST) $$(SENSOR_LIB_FAST)
+
+$(TOP_BUILD)/$(1)/$(1).odb: $(TOP_BUILD)/$(1)/inputs.sha256
+	@$$(TOP_ROUTE_ENV) THREADS=$(3) scripts/run_stage.sh $(TOP_BUILD)/$(1) $(1) $$(PNR_RUN) flow/methone_rre/$(1).tcl
+endef
+
+$(eval $(call top_routed_stage,cts,$(TOP_BUILD)/place/place.odb,$(PNR_THREADS)))
+$(eval $(call top_routed_stage,groute,$(TOP_BUILD)/cts/cts.odb,$(TOP_ROUTE_THREADS)))
+$(eval $(call top_routed_stage,route,$(TOP_BUILD)/groute/groute.odb,$(TOP_ROUTE_THREADS)))
+$(eval $(call top_routed_stage,eco,$(TOP_BUILD)/route/route.odb,$(TOP_ROUTE_THREADS)))
+$(eval $(call top_routed_stage,final,$(TOP_BUILD)/eco/eco.odb,$(TOP_ROUTE_THREADS)))
+$(eval $(call top_picture,final,final.def))
+
+# GDS
+# The kit's cells and the slice's GDS fill the final DEF's cells. The sensor has no GDS and
+# stays an empty cell, as do the SRAMs inside the slice.
+SLICE_GDS ?= $(BUILD)/rre_slice/views/rre_slice.gds
+TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(SLICE_LEF) $(SENSOR_LEF)
+
+$(TOP_BUILD)/final/final.gds: $(TOP_BUILD)/final/final.odb $(SLICE_GDS) scripts/gds_merge.py
+	@scripts/run_stage.sh $(TOP_BUILD)/final gds $(PYTHON_EXE) scripts/gds_merge.py \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(TOP_BUILD)/final/final.def --top methone_rre \
+	  --lef $(TOP_LEFS) --gds $(SLICE_CELL_GDS) $(SLICE_GDS) \
+	  --allow-empty 'droop_temp_sensor|fakeram_.*' --out $@
+
+# The routed top is held to the floorplan's rules too, wires over the sensor included.
+$(TOP_BUILD)/final/floorplan_check.txt: $(TOP_BUILD)/final/final.odb scripts/check_floorplan.py FORCE
+	@$(TOP_CHECK) --top-def $(TOP_BUILD)/final/final.def > $@.log 2>&1; status=$$?; \
+	  grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $@.log > $@; cat $@; exit $$status
+
+.PHONY: route-methone_rre final-methone_rre
+route-methone_rre: $(TOP_BUILD)/route/route.odb
+final-methone_rre: $(TOP_BUILD)/final/final.odb $(TOP_BUILD)/final/final.gds $(TOP_BUILD)/final/top.png \
+  $(TOP_BUILD)/final/floorplan_check.txt $(TOP_BUILD)/pdn/sources.toml

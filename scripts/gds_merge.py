@@ -35,12 +35,17 @@ def main():
 
     # CELL LAYOUTS
     # Cells that the DEF brought with LEF shapes are emptied and filled from
-    # the kit's GDS. Vias made from the DEF keep their shapes.
+    # the kit's GDS. Vias made from the DEF keep their shapes. A macro's GDS
+    # holds the kit's cells and vias again: only empty cells take a layout, so
+    # that no cell gets its shapes twice.
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
             cell.clear()
+            cell.ghost_cell = True
+    fill_only = db.LoadLayoutOptions()
+    fill_only.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
     for gds in args.gds:
-        layout.read(gds)
+        layout.read(gds, fill_only)
 
     merged = db.Layout()
     merged.dbu = layout.dbu

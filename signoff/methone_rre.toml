@@ -1,4 +1,7 @@
-include = "signoff/methone_rre.limits.toml"
+# The bump sources come from the grid stage (make floorplan-methone_rre writes them). The copy
+# beside this file is held to the built one by the rebuilt check.
+include = ["signoff/methone_rre.limits.toml", "signoff/methone_rre.sources.toml"]
+patience = 3
 design = "design.json"
 
 [files]
@@ -91,3 +94,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches the chains after placement, and scan_en is 0 in functional use"
+
+# GENERATED FILES
+[[rebuilt]]
+committed = "signoff/methone_rre.sources.toml"
+built = "build/methone_rre/pdn/sources.toml"

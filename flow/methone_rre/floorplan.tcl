@@ -32,6 +32,7 @@ set sensor_height [um [[$sensor getMaster] getHeight]]
 set channel 4.0          ;# between slice rows, and between the columns' SRAM edges
 set edge_margin 4.0      ;# north edge to row 3, and the least south margin
 set bus_use 0.7          ;# share of the tracks that the buses may take
+set band_use 0.5         ;# share of the M4 and M6 tracks that crossing nets may take
 set sensor_x_share 0.6
 set sensor_y_share 0.4
 set site_width 0.054
@@ -126,9 +127,12 @@ set east_width [expr {ceil($east_wires / ($bus_use * $tracks_per_um))}]
 # Link ingress, merges and the ordering unit sit west of the sensor and the hub interface east
 # of it, so the link-side nets of the east column and the hub-side nets of the west column pass
 # the sensor. No slice lets a top wire through on M2 to M6, and the halo closes M1 to M7, so
-# they pass in the band between the halo and row 0, on M4 and M6 at the same share of the
-# tracks (36.46 per um). M2 is left to the cells in that band, and nets from ports enter at the
-# north edge. 1,140 nets cross, which needs a band of 45 um.
+# they pass in the band between the halo and row 0, on M4 and M6 (36.46 tracks per um). M2 is
+# left to the cells in that band, and nets from ports enter at the north edge. 1,140 nets cross.
+# A band sized at 70% of the tracks (45 um) overflowed in global routing along the halo's south
+# edge and at its south-west corner. The top's own logic west and east of the sensor adds some
+# 600 nets across the sensor's column, and the band's cells take part of M4 for their own nets.
+# The band therefore counts on half of the tracks and is 63 um tall.
 proc hub_side {iterm} {
     set name [[$iterm getMTerm] getName]
     foreach pattern $::hub_side_pins {
@@ -156,7 +160,7 @@ foreach net [concat [slice_nets {0 2 4 6} hub] [slice_nets {1 3 5 7} link]] {
     dict set crossing $net 1
 }
 set crossing_wires [dict size $crossing]
-set band [expr {max($sensor_clearance, ceil($crossing_wires / ($bus_use * $horizontal_tracks_per_um)))}]
+set band [expr {max($sensor_clearance, ceil($crossing_wires / ($band_use * $horizontal_tracks_per_um)))}]
 
 # OUTLINE
 # Row 0 lies south of the sensor row and rows 1 to 3 north of it. Take H as the slice height
@@ -167,11 +171,11 @@ set band [expr {max($sensor_clearance, ceil($crossing_wires / ($bus_use * $horiz
 # c from row 1 when
 #   0.6 A >= 0.4 (4H + 2ch + e) - H + k + c,  so A >= 137.05 um and the die is 512 um tall.
 # A larger A only makes the die taller, so A takes that least value. The sensor row needs the
-# halo, c above it and the crossing band below it, 2k + c + 45 = 88 um. The rest of A (49 um)
+# halo, c above it and the crossing band below it, 2k + c + 63 = 106 um. The rest of A (31 um)
 # is a south margin under row 0, where no wire or cell goes. Slack costs least there: row 0
 # stays next to the logic, and the sensor row and every path north of it are the same as with
 # any other split. The die is 258.82 x 512.19 um, 1.98 times as tall as wide, and the sensor
-# row holds the top's 6,900 um2 of placed cells at about a third of its area.
+# row holds the top's 6,900 um2 of placed cells at under a third of its area.
 set halo_half [expr {$sensor_height / 2 + $sensor_halo}]
 set stack_north [expr {3 * $slice_height + 2 * $channel + $edge_margin}]
 set least_a [expr {($sensor_y_share * ($slice_height + $stack_north) - $slice_height + $halo_half + $sensor_clearance) \

@@ -1,0 +1,133 @@
+source [file dirname [info script]]/../common/stage.tcl
+source [file dirname [info script]]/corners.tcl
+open_stage route
+leave_scan_enable_setup
+read_corner_spef $build_dir/route/route.spef
+set block [ord::get_db_block]
+
+# Each cell's master and place, so that the nets of new, resized and moved cells lose their
+# wires and are routed again.
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [$::block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+# Legalizes and routes what changed since the states in before, with the given nets, then
+# writes the database and extracts it again.
+proc route_changes {before nets} {
+  detailed_placement
+  check_placement
+  set touched [dict create]
+  dict for {name state} [cell_states] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    foreach iterm [[$::block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach name $nets {
+    dict set touched $name [$::block findNet $name]
+  }
+  dict for {name net} $touched {
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route \
+    -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $::build_dir/eco/drc.rpt \
+    -verbose 1
+
+  # The database and DEF are written before extraction, which drops the router's patches.
+  save_stage eco
+  write_def $::build_dir/eco/eco.def
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::build_dir/eco/eco.spef
+  read_corner_spef $::build_dir/eco/eco.spef
+  return [dict size $touched]
+}
+
+# PORT BUFFERS
+# Sign-off wants a buffer between each switching port and the logic. The earlier stages buffer a
+# port only where a limit or timing asks for it, so each port that still meets logic gets one
+# here, next to its pin.
+set unbuffered {}
+foreach port [delete_from_list [concat [all_inputs] [all_outputs]] [get_ports {clk ring_clk}]] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+      lappend unbuffered $bterm
+      break
+    }
+  }
+}
+puts "ports given a buffer: [llength $unbuffered]"
+if {$unbuffered ne {}} {
+  set before [cell_states]
+  global_route -start_incremental
+  foreach bterm $unbuffered {
+    set pin [$bterm getBBox]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_R \
+      -location [list [ord::dbu_to_microns [$pin xCenter]] [ord::dbu_to_microns [$pin yCenter]]] \
+      -buffer_name port_buffer -net_name port_net
+  }
+  route_changes $before {}
+}
+
+# NETS OVER THEIR LIMITS
+# Long wires past the sensor break the slew limit once extracted. repair_design on this layout
+# also buffers against crosstalk over the slices (3,976 buffers in one trial round, 22,608 at
+# global route), so only the nets over a limit are repaired, one at a time, with 10% of the
+# limit in hand. Most of them cross the 3 um gap between the halo and row 1, and a rerouted
+# one often detours under the sensor, so they keep to M5 and above. Each round is extracted and
+# checked again, four rounds at most.
+proc limited_nets {} {
+  with_output_to_variable violators {report_check_types -max_slew -max_capacitance -violators}
+  set nets {}
+  foreach line [split $violators \n] {
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {[string match *VIOLATED* $line] && $pin ne ""} {
+      lappend nets [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# A wire that still breaks the limit after a round of buffers runs from one side of the halo to
+# the other, where no buffer can stand between. From the second round such wires are drawn twice
+# as wide instead.
+create_ndr -name eco_wide -width *2
+set nets [limited_nets]
+for {set round 1} {$round <= 4 && $nets ne {}} {incr round} {
+  set before [cell_states]
+  global_route -start_incremental
+  foreach net $nets {
+    if {$round == 1} {
+      set_net_routing -layers M5-M7 [get_nets $net]
+      rsz::repair_net_cmd [get_nets $net] 0 10 0
+    } else {
+      assign_ndr -ndr eco_wide -net $net
+    }
+  }
+  set rerouted [route_changes $before $nets]
+  puts "round $round: [llength $nets] nets over a limit, $rerouted routed again"
+  set nets [limited_nets]
+}
+
+# Without any change the routed database goes on as it is.
+if {$unbuffered eq {} && $round == 1} {
+  save_stage eco
+  write_def $build_dir/eco/eco.def
+  file copy -force $build_dir/route/route.spef $build_dir/eco/eco.spef
+}
+
+# RECORD
+puts "nets over a limit after the repair: [llength $nets]"
+report_clock_arrivals $build_dir/eco/arrivals.txt
+report_stage eco

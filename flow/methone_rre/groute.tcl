@@ -1,0 +1,26 @@
+source [file dirname [info script]]/../common/stage.tcl
+source [file dirname [info script]]/corners.tcl
+open_stage cts
+leave_scan_enable_setup
+
+# GLOBAL ROUTE
+# M2 carries the cells' pin escapes and the rails' vias, so it keeps more room, as in the slice.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-M7 0.25
+
+global_route -verbose -congestion_report_file $build_dir/groute/congestion.rpt
+
+# REPAIR ON ROUTED ESTIMATES
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/groute/congestion.rpt
+check_placement
+
+estimate_parasitics -global_routing
+puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+report_clock_arrivals $build_dir/groute/arrivals.txt
+report_stage groute
+save_stage groute
