@@ -117,3 +117,13 @@ hold at FF unless noted. Each run has a record beside this file.
      - 0
      - 0
      - 105.4 x 90.7 um, 11,639 cells
+   * - r11
+     - b946981
+     - methone_rre, flat
+     - GDS, flat timing
+     - +3.4 ps (top), -0.72 ps (flat)
+     - -0.72 ps (flat)
+     - +9.5 ps (top), +7.4 ps (flat)
+     - 0
+     - 0
+     - 46,260 cells
