@@ -35,8 +35,16 @@ proc read_corner_spef {spef} {
 
 # CLOCK ARRIVALS
 # Mean, spread and insertion of each clock at its registers, as sign-off takes them (rising-edge
-# registers, macros and clock gates left out), and the largest offset from the mean of the
-# registers on port paths.
+# registers, midway between early and late, with macros and clock gates left out), and the
+# largest offset from the mean of the registers on port paths.
+proc clock_arrival {pin corner clock} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {[regexp "\\($clock \\^\\) r (-?\[\\d.\]+):(-?\[\\d.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
 proc report_clock_arrivals {file} {
   set held_ports [get_ports {clk ring_clk scan_en scan_mode}]
   set inputs [delete_from_list [all_inputs] $held_ports]
@@ -49,19 +57,31 @@ proc report_clock_arrivals {file} {
   set stream [open $file w]
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    dict for {corner pins} [::clock_arrival::sinks $name] {
-      set times [dict values $pins]
-      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set pins {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_macro] || [get_pins -quiet -of_objects $cell -filter "is_clock && direction == output"] ne ""} continue
+      lappend pins $pin
+    }
+    foreach corner $::corners {
+      set times {}
+      set arrivals {}
       set worst 0.0
       set worst_pin ""
       set count 0
-      dict for {pin time} $pins {
-        set cell [get_full_name [$pin instance]]
-        if {![dict exists $port_registers $cell]} continue
+      foreach pin $pins {
+        set time [clock_arrival $pin $corner $name]
+        if {$time eq ""} continue
+        lappend times $time
+        dict set arrivals [get_full_name $pin] $time
+      }
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      dict for {pin time} $arrivals {
+        if {![dict exists $port_registers [file dirname $pin]]} continue
         incr count
         if {abs($time - $mean) > $worst} {
           set worst [expr {abs($time - $mean)}]
-          set worst_pin [get_full_name $pin]
+          set worst_pin $pin
         }
       }
       set line [format "%s %s: %d registers, mean %.1f, min %.1f, max %.1f, %d port registers, worst %.1f from the mean at %s" \

@@ -5,6 +5,7 @@ leave_scan_enable_setup
 read_corner_spef $build_dir/route/route.spef
 set block [ord::get_db_block]
 
+# CHANGES
 # Each cell's master and place, so that the nets of new, resized and moved cells lose their
 # wires and are routed again.
 proc cell_states {} {
@@ -84,9 +85,7 @@ if {$unbuffered ne {}} {
 # Long wires past the sensor break the slew limit once extracted. repair_design on this layout
 # also buffers against crosstalk over the slices (3,976 buffers in one trial round, 22,608 at
 # global route), so only the nets over a limit are repaired, one at a time, with 10% of the
-# limit in hand. Most of them cross the 3 um gap between the halo and row 1, and a rerouted
-# one often detours under the sensor, so they keep to M5 and above. Each round is extracted and
-# checked again, four rounds at most.
+# limit in hand. Each round is extracted and checked again, four rounds at most.
 proc limited_nets {} {
   with_output_to_variable violators {report_check_types -max_slew -max_capacitance -violators}
   set nets {}
@@ -100,8 +99,8 @@ proc limited_nets {} {
 }
 
 # A wire that still breaks the limit after a round of buffers runs from one side of the halo to
-# the other, where no buffer can stand between. From the second round such wires are drawn twice
-# as wide instead.
+# the other, through the 3 um gap above it or round under it, where no buffer can stand. From the
+# second round such wires are drawn twice as wide instead.
 create_ndr -name eco_wide -width *2
 set nets [limited_nets]
 for {set round 1} {$round <= 4 && $nets ne {}} {incr round} {
@@ -109,7 +108,6 @@ for {set round 1} {$round <= 4 && $nets ne {}} {incr round} {
   global_route -start_incremental
   foreach net $nets {
     if {$round == 1} {
-      set_net_routing -layers M5-M7 [get_nets $net]
       rsz::repair_net_cmd [get_nets $net] 0 10 0
     } else {
       assign_ndr -ndr eco_wide -net $net
