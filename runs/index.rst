@@ -118,12 +118,12 @@ hold at FF unless noted. Each run has a record beside this file.
      - 0
      - 105.4 x 90.7 um, 11,639 cells
    * - r11
-     - b946981
+     - f5b39de
      - methone_rre, flat
      - GDS, flat timing
-     - +3.4 ps (top), -0.72 ps (flat)
-     - -0.72 ps (flat)
-     - +9.5 ps (top), +7.4 ps (flat)
+     - +1.2 ps (top and flat)
+     - 0
+     - +9.3 ps (top), +7.4 ps (flat)
      - 0
      - 0
      - 46,260 cells
