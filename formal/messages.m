@@ -224,7 +224,7 @@ begin
   undefine channel.item[channel.count];
 end;
 
--- HELPERS
+-- PROCEDURES
 function is_write(s: Source): boolean;
 begin
   if s = PEERS then
