@@ -353,3 +353,25 @@ planned 24,000. The table costs about 210 cells an entry, and 12 is the
 largest accepted setting, so the slice stays two thirds under the plan's
 figure with nothing padded or cut. The top's own logic is 27,724 cells against
 16,000, mostly the response queues and the open-collapse table.
+
+Known weaknesses
+----------------
+
+- The slice's link and hub queue banks capture straight from the slice's
+  pins, so they are the port registers for the request fields, but the two
+  valid bits pass about eight gates into the arrival-order register. The slice
+  meets its 40% share with room (run r10), and flat timing gives those paths
+  about 197 ps.
+- On the top's side, some boundary paths (the response credit return, the
+  configuration registers) take more than the 60% of the period that the
+  slice's constraints leave outside. They pass flat, but the split is not
+  held (run r08).
+- The sensor's timing view gives ``droop_alarm`` no arc, so in a flat run the
+  alarm synchronizer's first stage is an unconstrained endpoint and the
+  alarm's maximum delay starts nowhere. The alarm's bound rests on the
+  synchronizer's placement next to the sensor's pins.
+- The RTL's assertions judge the state at the first clock edge. A bench that
+  leaves the resets low from time 0 makes them fire on a random start,
+  because the reset synchronizers' asynchronous clears see no falling edge.
+  The project's bench drops the resets at 0.1 ns.
+- Placement of the top did not repeat exactly at four threads (run r05).
