@@ -16,7 +16,7 @@ TOP_ENV = DESIGN=methone_rre BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) \
 
 # top_stage NAME, PREVIOUS DATABASE OR NETLIST, OTHER INPUTS
 define top_stage
-$(TOP_BUILD)/$(1)/inputs.sha256: $(2) FORCE
+$(TOP_BUILD)/$(1)/inputs.sha256: $(2) $$(TOP_VIEWS) FORCE
 	@STAMP_WORDS="$$(TOP_ENV)" scripts/content_stamp.sh $$@ $(2) flow/methone_rre/$(1).tcl \
 	  $(3) $$(FLOW_COMMON) $$(TOP_SETUP) $$(TOP_SDC) $$(TOP_VIEWS)
 
@@ -82,7 +82,7 @@ TOP_ROUTE_ENV = $(TOP_ENV) SLICE_LIB_FAST=$(SLICE_LIB_FAST) SENSOR_LIB_FAST=$(SE
 
 # top_routed_stage NAME, PREVIOUS DATABASE, THREADS
 define top_routed_stage
-$(TOP_BUILD)/$(1)/inputs.sha256: $(2) FORCE
+$(TOP_BUILD)/$(1)/inputs.sha256: $(2) $$(TOP_VIEWS) FORCE
 	@STAMP_WORDS="$$(TOP_ROUTE_ENV) THREADS=$(3)" scripts/content_stamp.sh $$@ $(2) flow/methone_rre/$(1).tcl \
 	  $$(TOP_CORNERS) $$(FLOW_COMMON) $$(TOP_SETUP) $$(TOP_SDC) $$(TOP_VIEWS) $$(SLICE_LIB_FAST) $$(SENSOR_LIB_FAST)
 

@@ -1,6 +1,11 @@
 source [file dirname [info script]]/../common/stage.tcl
 open_stage scan_stitch
 
+# INPUT BUFFERS
+# Every switching input gets a buffer beside its pin, as in the slice, so that no port drives
+# logic directly and the chip sees one known pin per port.
+buffer_ports -inputs
+
 # ELECTRICAL REPAIR
 # scan_en reaches every flop and clock gate, and gets its buffer tree here.
 estimate_parasitics -placement
