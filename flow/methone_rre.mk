@@ -10,8 +10,12 @@ SENSOR_LEF ?= views/droop_temp_sensor.lef
 SENSOR_LIB ?= views/droop_temp_sensor_ss.lib
 TOP_VIEWS = $(SLICE_LEF) $(SLICE_LIB) $(SENSOR_LEF) $(SENSOR_LIB)
 TOP_SETUP := flow/methone_rre/setup.tcl
+
+# The top's placement and repair depend on the thread count, so it is pinned: at 8 threads two
+# builds from one netlist give the same DEF at every stage.
+TOP_PNR_THREADS ?= 8
 TOP_ENV = DESIGN=methone_rre BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) \
-  SDC_FILES="$(TOP_SDC)" THREADS=$(PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  SDC_FILES="$(TOP_SDC)" THREADS=$(TOP_PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
   SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SENSOR_LEF=$(SENSOR_LEF) SENSOR_LIB=$(SENSOR_LIB)
 
 # top_stage NAME, PREVIOUS DATABASE OR NETLIST, OTHER INPUTS
@@ -90,7 +94,7 @@ $(TOP_BUILD)/$(1)/$(1).odb: $(TOP_BUILD)/$(1)/inputs.sha256
 	@$$(TOP_ROUTE_ENV) THREADS=$(3) scripts/run_stage.sh $(TOP_BUILD)/$(1) $(1) $$(PNR_RUN) flow/methone_rre/$(1).tcl
 endef
 
-$(eval $(call top_routed_stage,cts,$(TOP_BUILD)/place/place.odb,$(PNR_THREADS)))
+$(eval $(call top_routed_stage,cts,$(TOP_BUILD)/place/place.odb,$(TOP_PNR_THREADS)))
 $(eval $(call top_routed_stage,groute,$(TOP_BUILD)/cts/cts.odb,$(TOP_ROUTE_THREADS)))
 $(eval $(call top_routed_stage,route,$(TOP_BUILD)/groute/groute.odb,$(TOP_ROUTE_THREADS)))
 $(eval $(call top_routed_stage,eco,$(TOP_BUILD)/route/route.odb,$(TOP_ROUTE_THREADS)))
