@@ -47,9 +47,10 @@ $(BUILD)/rre_slice/synth/synth.v: $(SLICE_FILES) constraints/rre_slice.sdc tools
 $(BUILD)/rre_slice/synth_pw%/synth.v: $(SLICE_FILES) constraints/rre_slice.sdc tools/synth.tcl
 	$(call synthesize,rre_slice,$(@D),constraints/rre_slice.sdc,$(addprefix -lib ,$(SYNTH_RAM_LIBS)) -parameter PW_ENTRIES=$*,$(SLICE_FILES))
 
-# The slice and the sensor stay boxes at the top. Their Liberty views time them once they exist.
+# The slice and the sensor stay boxes at the top, timed by their slow views. The top therefore
+# waits for the slice's layout, so that its netlist does not depend on the order of the build.
 TOP_FILES := $(call design_files,design.json)
-TOP_MACRO_LIBS = $(wildcard views/droop_temp_sensor_ss.lib $(BUILD)/rre_slice/views/rre_slice_ss.lib)
+TOP_MACRO_LIBS = views/droop_temp_sensor_ss.lib $(BUILD)/rre_slice/views/rre_slice_ss.lib
 TOP_SYNTH_OPTIONS = -blackbox rre_slice -blackbox droop_temp_sensor $(addprefix -lib ,$(TOP_MACRO_LIBS))
 
 $(BUILD)/methone_rre/synth/synth.v: $(TOP_FILES) $(TOP_MACRO_LIBS) constraints/methone_rre.sdc tools/synth.tcl
