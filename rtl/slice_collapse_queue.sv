@@ -150,9 +150,17 @@ module slice_collapse_queue
 
 `ifndef SYNTHESIS
   // CHECKS
-  push_with_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The slice's reset comes from a register of the top, which can start high for the first
+  // edge after power-up, so the checks wait until the reset has been seen once.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  push_with_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     enqueue |-> (level < LEVEL_BITS'(DEPTH) || send_head));
-  credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     credits <= CREDIT_BITS'(TOP_COL_QUEUE));
 `endif
 

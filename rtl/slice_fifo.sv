@@ -64,9 +64,17 @@ module slice_fifo #(
 
 `ifndef SYNTHESIS
   // CHECKS
-  push_into_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The slice's reset comes from a register of the top, which can start high for the first
+  // edge after power-up, so the checks wait until the reset has been seen once.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  push_into_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(push && !pop && level == LEVEL_BITS'(DEPTH)));
-  pop_from_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pop_from_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(pop && level == '0));
 `endif
 

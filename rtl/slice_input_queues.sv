@@ -182,10 +182,18 @@ module slice_input_queues
 
 `ifndef SYNTHESIS
   // CHECKS
-  head_matches_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The slice's reset comes from a register of the top, which can start high for the first
+  // edge after power-up, so the checks wait until the reset has been seen once.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  head_matches_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     head_valid |-> (head_hub ? hub_head_valid : link_head_valid) && head_hub == order[order_read]
                    && order_level != '0);
-  order_counts_both: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  order_counts_both: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     order_level == ORDER_LEVEL_BITS'(link_level) + ORDER_LEVEL_BITS'(hub_level));
 `endif
 

@@ -532,20 +532,28 @@ module slice_lookup
 
 `ifndef SYNTHESIS
   // CHECKS
-  no_collapsing_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The slice's reset comes from a register of the top, which can start high for the first
+  // edge after power-up, so the checks wait until the reset has been seen once.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  no_collapsing_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (compared_valid && compared_write && (compared_replay || !older_write))
     |-> !compared_directory_collapsing);
-  release_finds_collapse: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  release_finds_collapse: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (compared_valid && compared_release) |-> compared_directory_collapsing);
-  one_filter_hit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_filter_hit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (issued_valid && (issued_read || issued_write)) |-> $onehot0(compare_filter_hit));
-  bypass_matches_write_back: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  bypass_matches_write_back: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     issued_valid
     |-> (filter_bypass[0]
          == (write_back_filter_write && write_back_set == issued_page[SET_BITS-1:0]))
         && (directory_bypass[0]
             == (write_back_directory_write && write_back_set == issued_page[SET_BITS-1:0])));
-  one_directory_hit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_directory_hit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (issued_valid && (issued_read || issued_write || issued_release))
     |-> $onehot0(compare_directory_hit));
 `endif

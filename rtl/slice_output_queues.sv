@@ -210,11 +210,19 @@ module slice_output_queues
 
 `ifndef SYNTHESIS
   // CHECKS
-  rsp_credit_bound_0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The slice's reset comes from a register of the top, which can start high for the first
+  // edge after power-up, so the checks wait until the reset has been seen once.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  rsp_credit_bound_0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     rsp_credits[0] <= RSP_CREDIT_BITS'(TOP_RSP_QUEUE));
-  rsp_credit_bound_1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  rsp_credit_bound_1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     rsp_credits[1] <= RSP_CREDIT_BITS'(TOP_RSP_QUEUE));
-  hrel_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  hrel_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     hrel_credits <= HREL_CREDIT_BITS'(TOP_HREL_QUEUE));
 `endif
 

@@ -275,6 +275,14 @@ module slice_pw_table
 
 `ifndef SYNTHESIS
   // CHECKS
+  // The slice's reset comes from a register of the top, which can start high for the first
+  // edge after power-up, so the checks wait until the reset has been seen once.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   logic [INDEX_RANGE-1:0] lookup_by_index;
   logic [INDEX_RANGE-1:0] collapse_by_index;
   logic [INDEX_RANGE-1:0] done_by_index;
@@ -290,19 +298,19 @@ module slice_pw_table
     end
   end
 
-  decide_on_lookup: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  decide_on_lookup: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     decide |-> lookup_by_index[decide_entry]);
-  release_on_collapse: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  release_on_collapse: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     release_valid |-> collapse_by_index[release_entry]);
-  free_on_done_0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  free_on_done_0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     free_valid[0] |-> done_by_index[free_entries[0]]);
-  free_on_done_1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  free_on_done_1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     free_valid[1] |-> done_by_index[free_entries[1]]);
-  free_on_done_2: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  free_on_done_2: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     free_valid[2] |-> done_by_index[free_entries[2]]);
-  one_tail_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_tail_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $onehot0(match));
-  allocate_when_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  allocate_when_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     allocate |-> free_any);
 
   logic [INDEX_RANGE-1:0] ready_by_index;
@@ -314,7 +322,7 @@ module slice_pw_table
     end
   end
 
-  take_ready_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  take_ready_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     candidate_take |-> ready_by_index[candidate_entry]);
 `endif
 
