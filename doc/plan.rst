@@ -180,7 +180,10 @@ Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns with
 ASAP7 scan flops have no asynchronous reset. ``rst_n`` and ``ring_rst_n`` are
 asserted asynchronously and released through a reset synchronizer in their own
 domain. The core reset reaches the slices as a registered synchronous reset,
-so all slices leave reset in the same cycle.
+so all slices leave reset in the same cycle. That register has no clear, so a
+slice can see its reset high at the first edge after power-up, with its
+tables still random. The slice's assertions therefore start only after a first
+reset.
 
 The crossings are the ring-to-core register handshake (held data qualified by
 synchronized toggles), the status read-back, the reset epoch (static while the
@@ -374,4 +377,15 @@ Known weaknesses
   leaves the resets low from time 0 makes them fire on a random start,
   because the reset synchronizers' asynchronous clears see no falling edge.
   The project's bench drops the resets at 0.1 ns.
-- Placement of the top did not repeat exactly at four threads (run r05).
+- The top's layout depends on the thread count. The flow pins it at 8
+  threads, at which two builds from one netlist gave the same DEF at every
+  stage (run r12). A build at another count gives another layout.
+- One mutant of the pending-write table survives the bench (the condition
+  that writes an entry's writer-sharer bit, stuck true). By reading the RTL we
+  find it changes no output, because that bit is written again whenever an
+  entry enters collapse and is read only for a release. The sign-off command
+  did not decide it within its time, so it stays a survivor with no test
+  that can catch it.
+- The sensor's views give the same times at every corner, so the sign-off
+  command marks the paths through it as estimates, and the constraints give
+  it the derate of a typical-only view.
