@@ -57,6 +57,15 @@ endef
 $(eval $(call top_picture,floorplan,floorplan.def))
 $(eval $(call top_picture,place,placed.def))
 
+# DOCUMENT PICTURES
+# Small copies of both levels' final pictures for the README, named after their run:
+# make doc-pictures RUN=r12
+RUN ?= latest
+.PHONY: doc-pictures
+doc-pictures: $(TOP_BUILD)/final/top.png $(SLICE_BUILD)/final/slice.png
+	convert $(TOP_BUILD)/final/top.png -resize 220x -colors 64 doc/top_final_$(RUN).png
+	convert $(SLICE_BUILD)/final/slice.png -resize 260x -colors 64 doc/slice_final_$(RUN).png
+
 # FLOORPLAN CHECK
 # Holds the placed top, the slice's latest database and the flow's settings to the floorplan
 # and scan targets. The slice counts from its routed DEF once there is one.
