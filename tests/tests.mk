@@ -6,7 +6,7 @@ VERIF = $(BUILD)/verif
 VERIF_RESULT = scripts/verif_result.sh $(VERIF)/results
 
 .PHONY: verif verif-faults
-verif: equiv-rre_slice-placed scan-sim-rre_slice xcheck slvt-share
+verif: equiv-rre_slice-placed scan-sim-rre_slice scan-sim-methone_rre xcheck slvt-share
 verif-faults: equiv-rre_slice-placed-fault scan-sim-rre_slice-fault xcheck-fault slvt-share-fault
 
 # PLACED NETLIST
