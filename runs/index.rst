@@ -127,3 +127,13 @@ hold at FF unless noted. Each run has a record beside this file.
      - 0
      - 0
      - 46,260 cells
+   * - r12
+     - 8cc08f8
+     - both, flat
+     - GDS, whole sign-off at both levels
+     - +35.5 ps (slice), +9.5 ps (top), +4.32 ps (flat)
+     - 0
+     - +7.4 ps (slice), +7.9 ps (top), +7.27 ps (flat)
+     - 0
+     - 0
+     - 51,420 cells (top), 11,639 (slice)
