@@ -365,10 +365,10 @@ Known weaknesses
   valid bits pass about eight gates into the arrival-order register. The slice
   meets its 40% share with room (run r10), and flat timing gives those paths
   about 197 ps.
-- On the top's side, some boundary paths (the response credit return, the
-  configuration registers) take more than the 60% of the period that the
-  slice's constraints leave outside. They pass flat, but the split is not
-  held (run r08).
+- On the top's side, some paths into the slices (the collapse credit
+  return, the configuration registers) take up to 839 ps, more than the
+  667 ps that the slice's constraints leave outside. They pass flat by 120 ps
+  or more, but the split is not held (run r12).
 - The sensor's timing view gives ``droop_alarm`` no arc, so in a flat run the
   alarm synchronizer's first stage is an unconstrained endpoint and the
   alarm's maximum delay starts nowhere. The alarm's bound rests on the
