@@ -134,3 +134,24 @@ their power is the specification's figure, so power and IR drop are
 estimates. One control mutant of the pending-write table survived (see the
 plan, section Known weaknesses). The record check compares later runs with
 these figures.
+
+Clean rebuild
+-------------
+
+``make signoff`` then ran in a fresh clone of commit 4dedd0d with an empty
+build folder, and took 90 minutes::
+
+   PASS slice_layout (62 s)
+   PASS slice_signoff (367 s)
+   SIGNOFF PASS rre_slice: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults
+   PASS top_layout (361 s)
+   PASS top_signoff (4411 s)
+   SIGNOFF PASS methone_rre: 31 passed; not applicable: frozen, antenna, faults
+   PASS own_checks (121 s)
+   PASS flat_timing (45 s)
+   PASS floorplan (11 s)
+   7 passed, 0 failed
+
+Its top DEF was identical to the one signed off above, and the record check
+found the top's figures within 2% of ``runs/signoff.csv``.
