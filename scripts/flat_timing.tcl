@@ -112,7 +112,9 @@ foreach {name pins} [list into_slices $slice_inputs out_of_slices $slice_outputs
 # For register to register paths across the edge, the time from that clock
 # to the edge is measured on the side that holds the slice's register. The
 # rest of the setup slack, with setup time, uncertainty and skew, falls to
-# the other side. The net across the edge counts to the top.
+# the other side. The net across the edge counts to the top. Every endpoint
+# behind a slice input and every endpoint that a slice output reaches is
+# judged by its worst path, and a negative margin on either side fails.
 set top_share 0.6
 set period [get_property [get_clocks clk] period]
 set registers [all_registers]
@@ -141,35 +143,65 @@ proc edge_time {path_end direction side} {
   expr {$arrival - $clock_arrival}
 }
 
-set split [open $out_dir/boundary.txt w]
-puts $split [format "%-13s %-5s %8s %8s %8s %8s  %s" direction check slack edge top slice "startpoint -> endpoint"]
+proc boundary_line {direction check slack edge top_margin slice_margin path_end} {
+  format "%-13s %-5s %8.1f %8.1f %8s %8s  %s -> %s" $direction $check $slack $edge \
+    $top_margin $slice_margin [get_full_name [get_property $path_end startpoint]] \
+    [get_full_name [get_property $path_end endpoint]]
+}
+
+set split_lines {}
+set figures_boundary [dict create]
+set worst_boundary [dict create]
+set budget_misses [dict create into_slices,top 0 into_slices,slice 0 out_of_slices,top 0 out_of_slices,slice 0]
 foreach {direction through} [list into_slices $slice_inputs out_of_slices $slice_outputs] {
-  foreach {check side} {setup max hold min} {
-    set path_ends [find_timing_paths -path_delay $side -from $registers -through $through -to $registers \
-      -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
-    foreach path_end $path_ends {
-      set slack [get_property $path_end slack]
-      set edge [edge_time $path_end $direction $side]
-      set top_margin -
-      set slice_margin -
-      if {$check eq "setup" && $direction eq "into_slices"} {
-        set top_margin [format %.1f [expr {$top_share * $period - $edge}]]
-        set slice_margin [format %.1f [expr {$slack - $top_margin}]]
-      } elseif {$check eq "setup"} {
-        set slice_margin [format %.1f [expr {(1 - $top_share) * $period - $edge}]]
-        set top_margin [format %.1f [expr {$slack - $slice_margin}]]
-      }
-      set line [format "%-13s %-5s %8.1f %8.1f %8s %8s  %s -> %s" $direction $check $slack $edge \
-        $top_margin $slice_margin [get_full_name [get_property $path_end startpoint]] \
-        [get_full_name [get_property $path_end endpoint]]]
-      puts $split $line
-      if {![info exists worst_boundary] || ![dict exists $worst_boundary ${direction}_$check]} {
-        dict set worst_boundary ${direction}_$check $line
+  set judged {}
+  foreach path_end [find_timing_paths -path_delay max -from $registers -through $through -to $registers \
+      -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
+    set slack [get_property $path_end slack]
+    set edge [edge_time $path_end $direction max]
+    if {$direction eq "into_slices"} {
+      set top_margin [expr {$top_share * $period - $edge}]
+      set slice_margin [expr {$slack - $top_margin}]
+    } else {
+      set slice_margin [expr {(1 - $top_share) * $period - $edge}]
+      set top_margin [expr {$slack - $slice_margin}]
+    }
+    foreach {name margin} [list top $top_margin slice $slice_margin] {
+      if {$margin < 0} {
+        dict incr budget_misses $direction,$name
       }
     }
+    lappend judged [list $top_margin [boundary_line $direction setup $slack $edge \
+      [format %.1f $top_margin] [format %.1f $slice_margin] $path_end]]
+    if {![dict exists $figures_boundary ${direction}_top_margin_ps] || $top_margin < [dict get $figures_boundary ${direction}_top_margin_ps]} {
+      dict set figures_boundary ${direction}_top_margin_ps $top_margin
+      dict set worst_boundary ${direction}_top "[get_full_name [get_property $path_end startpoint]] -> [get_full_name [get_property $path_end endpoint]]"
+    }
+    if {![dict exists $figures_boundary ${direction}_slice_margin_ps] || $slice_margin < [dict get $figures_boundary ${direction}_slice_margin_ps]} {
+      dict set figures_boundary ${direction}_slice_margin_ps $slice_margin
+    }
+  }
+  dict set figures_boundary ${direction}_paths [llength $judged]
+  foreach entry [lrange [lsort -real -index 0 $judged] 0 19] {
+    lappend split_lines [lindex $entry 1]
+  }
+
+  # Hold has no budget. The worst paths are listed.
+  foreach path_end [find_timing_paths -path_delay min -from $registers -through $through -to $registers \
+      -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+    lappend split_lines [boundary_line $direction hold [get_property $path_end slack] \
+      [edge_time $path_end $direction min] - - $path_end]
   }
 }
+set split [open $out_dir/boundary.txt w]
+puts $split [format "%-13s %-5s %8s %8s %8s %8s  %s" direction check slack edge top slice "startpoint -> endpoint"]
+puts $split [join $split_lines \n]
 close $split
+
+# SENSOR ALARM
+# The alarm has no arc in the sensor's view. Its maximum delay starts the path at the pin, which
+# check_setup still lists as an unclocked endpoint.
+report_checks -path_delay max -from [get_pins u_sensor/droop_alarm] -format full > $out_dir/alarm.rpt
 
 # PARASITICS CHECK
 # Only a driver whose net has loads needs parasitics. Full adders leave some
@@ -233,6 +265,9 @@ foreach group {slices into_slices out_of_slices clk} {
     }
   }
 }
+dict for {name value} $figures_boundary {
+  dict set figures $name $value
+}
 dict set figures unannotated_drivers [llength $unannotated]
 dict set figures unconstrained_endpoints $unconstrained
 dict set figures slice_unconstrained_endpoints $slice_unconstrained
@@ -246,6 +281,13 @@ foreach {name check} {setup_wns_ps setup hold_wns_ps hold} {
 if {[llength $unannotated]} {
   lappend failures "[llength $unannotated] loaded nets without parasitics, first [lindex $unannotated 0]"
 }
+dict for {key count} $budget_misses {
+  lassign [split $key ,] direction side
+  if {$count} {
+    lappend failures [format "the %s's side of %d paths %s exceeds its share, worst by %.1f ps" \
+      $side $count [string map {_ " "} $direction] [expr {-[dict get $figures_boundary ${direction}_${side}_margin_ps]}]]
+  }
+}
 if {$slice_unconstrained} {
   lappend failures "$slice_unconstrained slice endpoints unconstrained"
 }
@@ -257,10 +299,8 @@ dict for {name value} $figures {
   }
   puts $stream "$name $value"
 }
-if {[info exists worst_boundary]} {
-  dict for {name line} $worst_boundary {
-    puts $stream "worst_$name $line"
-  }
+dict for {name text} $worst_boundary {
+  puts $stream "worst_$name $text"
 }
 puts $stream "failures [llength $failures]"
 foreach failure $failures {
