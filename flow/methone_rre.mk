@@ -8,15 +8,28 @@ SLICE_LEF ?= $(BUILD)/rre_slice/views/rre_slice.lef
 SLICE_LIB ?= $(BUILD)/rre_slice/views/rre_slice_ss.lib
 SENSOR_LEF ?= views/droop_temp_sensor.lef
 SENSOR_LIB ?= views/droop_temp_sensor_ss.lib
-TOP_VIEWS = $(SLICE_LEF) $(SLICE_LIB) $(SENSOR_LEF) $(SENSOR_LIB)
 TOP_SETUP := flow/methone_rre/setup.tcl
+
+# SLICE BUDGET VIEW
+# The top is placed and repaired against the slice's budgets, not against the slice's own
+# times, so that the top's side of every boundary path keeps within its 60% of the period. The
+# budget view is the slice's slow view with each boundary arc raised to the slice's 40% share.
+# Synthesis, the hand-off views, flat timing and sign-off keep the slice's own views.
+SLICE_BUDGET_LIB ?= $(TOP_BUILD)/budget/rre_slice_ss_budget.lib
+BUDGET_OPTIONS = --period 1111 --top-share 0.6 --early 0.95 --late 1.05
+
+$(SLICE_BUDGET_LIB): $(SLICE_LIB) scripts/budget_view.py
+	@mkdir -p $(@D)
+	python3 scripts/budget_view.py $(SLICE_LIB) $@ $(BUDGET_OPTIONS)
+
+TOP_VIEWS = $(SLICE_LEF) $(SLICE_BUDGET_LIB) $(SENSOR_LEF) $(SENSOR_LIB)
 
 # The top's placement and repair depend on the thread count, so it is pinned: at 8 threads two
 # builds from one netlist give the same DEF at every stage.
 TOP_PNR_THREADS ?= 8
 TOP_ENV = DESIGN=methone_rre BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) \
   SDC_FILES="$(TOP_SDC)" THREADS=$(TOP_PNR_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-  SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SENSOR_LEF=$(SENSOR_LEF) SENSOR_LIB=$(SENSOR_LIB)
+  SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_BUDGET_LIB) SENSOR_LEF=$(SENSOR_LEF) SENSOR_LIB=$(SENSOR_LIB)
 
 # top_stage NAME, PREVIOUS DATABASE OR NETLIST, OTHER INPUTS
 define top_stage
