@@ -188,7 +188,9 @@ reset.
 The crossings are the ring-to-core register handshake (held data qualified by
 synchronized toggles), the status read-back, the reset epoch (static while the
 core is out of reset), the droop alarm and the two resets. Each crossing path
-is bounded by a maximum delay of 1.0 ns.
+is bounded by a maximum delay of 1.0 ns. The droop alarm is asynchronous, so
+the sensor's view gives it no arc, and its maximum delay starts the path at
+the sensor's pin. Sign-off and flat timing both time it there.
 
 Timing budgets
 --------------
@@ -217,9 +219,20 @@ Port budgets count from the mean clock arrival at the port registers.
 Every slice port is registered inside the slice and at the top's end. A
 boundary path gives 60% of the period to the top, which carries the long wire
 from the sensor row to the slice, and 40% to the slice. So the slice is
-constrained with 0.6 x 1,111 = 667 ps of input and output delay, and the top
-times the slice through the slice's own timing views. Flat timing across both
-levels with extracted parasitics confirms every path.
+constrained with 0.6 x 1,111 = 667 ps of input and output delay. Flat timing
+across both levels with extracted parasitics confirms every path and holds
+each side of every boundary path to its share.
+
+The top is placed and repaired against a budget view of the slice, not
+against the slice's own view. A real slice input takes far less than 444 ps,
+so with the own view a long wire on the top's side can pass while breaking
+the split. The budget view is the slice's slow view with each setup arc
+raised to 444 ps less the early clock insertion inside the slice, and each
+clock-to-output arc raised to the late insertion plus 444 ps before the late
+derate. The setup arcs keep the 35 ps uncertainty inside the top's share,
+which covers the reconvergence pessimism that flat timing removes.
+Synthesis, the hand-off views, flat timing and sign-off use the slice's own
+views.
 
 The setup uncertainty is 35 ps and the hold uncertainty 8 ps. OCV is 5% on
 cells and nets, and 10% on the SRAMs, which have a typical view only.
@@ -351,11 +364,12 @@ outside every chain, so no chain ends on a synchronizer's first stage.
 Size
 ----
 
-The slice synthesizes to 8,135 cells at 12 pending-write entries, against the
-planned 24,000. The table costs about 210 cells an entry, and 12 is the
+At its first synthesis (run r01) the slice came to 8,135 cells at 12
+pending-write entries, against the planned 24,000. The table costs about 210 cells an entry, and 12 is the
 largest accepted setting, so the slice stays two thirds under the plan's
-figure with nothing padded or cut. The top's own logic is 27,724 cells against
-16,000, mostly the response queues and the open-collapse table.
+figure with nothing padded or cut. The top's own logic came to 27,724 cells
+against 16,000, mostly the response queues and the open-collapse table, and
+is 27,580 logic cells in the current netlist (run r13).
 
 Known weaknesses
 ----------------
@@ -365,14 +379,6 @@ Known weaknesses
   valid bits pass about eight gates into the arrival-order register. The slice
   meets its 40% share with room (run r10), and flat timing gives those paths
   about 197 ps.
-- On the top's side, some paths into the slices (the collapse credit
-  return, the configuration registers) take up to 839 ps, more than the
-  667 ps that the slice's constraints leave outside. They pass flat by 120 ps
-  or more, but the split is not held (run r12).
-- The sensor's timing view gives ``droop_alarm`` no arc, so in a flat run the
-  alarm synchronizer's first stage is an unconstrained endpoint and the
-  alarm's maximum delay starts nowhere. The alarm's bound rests on the
-  synchronizer's placement next to the sensor's pins.
 - The RTL's assertions judge the state at the first clock edge. A bench that
   leaves the resets low from time 0 makes them fire on a random start,
   because the reset synchronizers' asynchronous clears see no falling edge.
@@ -380,12 +386,26 @@ Known weaknesses
 - The top's layout depends on the thread count. The flow pins it at 8
   threads, at which two builds from one netlist gave the same DEF at every
   stage (run r12). A build at another count gives another layout.
-- One mutant of the pending-write table survives the bench (the condition
-  that writes an entry's writer-sharer bit, stuck true). By reading the RTL we
-  find it changes no output, because that bit is written again whenever an
-  entry enters collapse and is read only for a release. The sign-off command
-  did not decide it within its time, so it stays a survivor with no test
-  that can catch it.
+- Three mutants of the slice's current draw survive the bench (run r12).
+  By reading the RTL we find that none of them can change an output, so no
+  test can catch them, and they stay survivors:
+
+  - The clock of one collapse-queue slot's clock gate inverted. The slot then
+    loads half a cycle early, but the lookup reserves room before it pushes,
+    so a slot is written only while it holds no request and nothing reads the
+    early value.
+  - The pending-write table's freeing condition stuck true. A completion
+    names only an entry in its done state, which an assertion of the table
+    checks in every bench run, and there the condition is true anyway.
+  - The age-sweep term of the lookup's slot signal stuck true. The pipeline
+    then carries empty slots on every edge. No decision or table write acts
+    on a slot without a request class, and the bypass that an empty slot
+    sets applies only to its own rows.
+
+  An earlier draw (run r10) left the condition that writes an entry's
+  writer-sharer bit, stuck true. That bit is written again whenever an entry
+  enters collapse and is read only for a release, and the sign-off command
+  did not decide it within its time.
 - The sensor's views give the same times at every corner, so the sign-off
   command marks the paths through it as estimates, and the constraints give
   it the derate of a typical-only view.
