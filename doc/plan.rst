@@ -386,9 +386,10 @@ Known weaknesses
 - The top's layout depends on the thread count. The flow pins it at 8
   threads, at which two builds from one netlist gave the same DEF at every
   stage (run r12). A build at another count gives another layout.
-- Three mutants of the slice's current draw survive the bench (run r12).
-  By reading the RTL we find that none of them can change an output, so no
-  test can catch them, and they stay survivors:
+- Four mutants survive the bench: three in the slice's draw (run r12) and
+  one in the top's (runs r12 and r13). By reading the RTL we find that none
+  of them can change an output, so no test can catch them, and they stay
+  survivors:
 
   - The clock of one collapse-queue slot's clock gate inverted. The slot then
     loads half a cycle early, but the lookup reserves room before it pushes,
@@ -401,11 +402,10 @@ Known weaknesses
     then carries empty slots on every edge. No decision or table write acts
     on a slot without a request class, and the bypass that an empty slot
     sets applies only to its own rows.
-
-  An earlier draw (run r10) left the condition that writes an entry's
-  writer-sharer bit, stuck true. That bit is written again whenever an entry
-  enters collapse and is read only for a release, and the sign-off command
-  did not decide it within its time.
+  - In the top's draw, the condition that writes an entry's writer-sharer
+    bit in the pending-write table, stuck true. That bit is written again
+    whenever an entry enters collapse and is read only for a release. The
+    sign-off command did not decide it within its time.
 - The sensor's views give the same times at every corner, so the sign-off
   command marks the paths through it as estimates, and the constraints give
   it the derate of a typical-only view.
