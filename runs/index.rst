@@ -137,3 +137,13 @@ hold at FF unless noted. Each run has a record beside this file.
      - 0
      - 0
      - 51,420 cells (top), 11,639 (slice)
+   * - r13
+     - 2c2c3c0
+     - methone_rre, flat
+     - GDS, whole sign-off of the top, PASS
+     - +63.2 ps (top), +59.23 ps (flat)
+     - 0
+     - +8.6 ps (top), +7.43 ps (flat)
+     - 1 track on 1 edge (global route)
+     - 0
+     - 45,539 cells (top)

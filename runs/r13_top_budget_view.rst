@@ -85,3 +85,60 @@ clock, for an untimed path.
 The project's own checks passed on the new top: scan shift through all 20
 chains, the four-state reset run, the SLVT share and the routed floorplan
 check. A 1,000 ps period still fails the flat run (WNS -51.8 ps).
+
+Sign-off
+--------
+
+The first whole run of the top on this layout failed only in its levels
+check::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail rre_slice: no run of its own has judged this GDS
+
+The slice's GDS had been streamed again by the GDS merge that run r12
+changed. Its layout is the one of run r12, but the file was new, and that
+run's power and IR figures left the slices out (10.2 mW). The slice's whole
+run was repeated on the new file and gave SIGNOFF PASS with the figures of
+run r12. The top's second whole run, ``signoff run signoff/methone_rre.toml
+--record``, took 52 minutes::
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS methone_rre: 30 passed; not applicable: frozen, antenna,
+   faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off command)
+     - r12
+     - r13
+   * - setup slack at SS
+     - +9.5 ps
+     - +63.2 ps
+   * - hold slack at FF
+     - +7.9 ps
+     - +8.6 ps
+   * - clock skew, port skew
+     - 31.7 ps, 15.3 ps
+     - 46.9 ps, 30.7 ps
+   * - IR drop, worst net
+     - 0.67%
+     - 0.67%
+   * - power at TT on the bench workload
+     - 173.5 mW
+     - 173.5 mW
+   * - cell area
+     - 8,118.9 um2
+     - 7,847.4 um2
+   * - DRC, router violations
+     - 0, 0
+     - 0, 0
+
+The port skew rose to 30.7 ps against the command's limit of 55.6 ps, at the
+ring node's response registers. The mutant draw of the top left the same
+survivor as in run r12 (plan, section Known weaknesses). ``runs/signoff.csv``
+holds this run's figures.
+

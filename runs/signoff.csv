@@ -2,19 +2,19 @@ name,figure,value
 methone_rre,bench_droop_stall_cycles,3
 methone_rre,bench_first_inval_cycles,9
 methone_rre,bench_lookups_per_cycle,1.975
-methone_rre,cell_area_um2,8118.92
+methone_rre,cell_area_um2,7847.41
 methone_rre,core_area_um2,130905
 methone_rre,die_area_um2,132566
 methone_rre,excepted_endpoints,232
 methone_rre,exceptions,10
-methone_rre,hold_slack_ns,0.00786
+methone_rre,hold_slack_ns,0.008626
 methone_rre,max_delays_ns,1
 methone_rre,period_ns,1.111
-methone_rre,power_mw,173.492
-methone_rre,setup_slack_ns,0.009466
+methone_rre,power_mw,173.51
+methone_rre,setup_slack_ns,0.063226
 methone_rre,synth_cells,27730
 methone_rre,timed_endpoints,49544
-methone_rre,wire_length_um,988020
+methone_rre,wire_length_um,972940
 rre_slice,bench_droop_stall_cycles,3
 rre_slice,bench_first_inval_cycles,9
 rre_slice,bench_lookups_per_cycle,1.975
