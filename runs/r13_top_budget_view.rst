@@ -33,8 +33,8 @@ Fix
 The top's layout stages now read a budget view of the slice in place of its
 slow view. It is the slow view with each setup arc raised to 444 ps less the
 early clock insertion inside the slice, and each clock-to-output arc raised
-to the late insertion plus 444 ps before the late derate, so the top sees
-exactly its own share. Synthesis, the hand-off views, flat timing and sign-off
+to the late insertion plus 444 ps before the late derate. The top then sees
+its own share, less the 35 ps uncertainty on paths into the slices. Synthesis, the hand-off views, flat timing and sign-off
 keep the slice's own views. The top's netlist and the slice are unchanged.
 
 .. list-table::
