@@ -142,3 +142,27 @@ ring node's response registers. The mutant draw of the top left the same
 survivor as in run r12 (plan, section Known weaknesses). ``runs/signoff.csv``
 holds this run's figures.
 
+Clean rebuild
+-------------
+
+``make signoff`` then ran in a fresh clone of commit 239104a with an empty
+build folder, and took 52 minutes::
+
+   PASS slice_layout (34 s)
+   PASS slice_signoff (277 s)
+   SIGNOFF PASS rre_slice: 27 passed; not applicable: lock, frozen, antenna,
+   rebuilt, levels, goals, faults
+   PASS top_layout (290 s)
+   PASS top_signoff (2448 s)
+   SIGNOFF PASS methone_rre: 30 passed; not applicable: lock, frozen,
+   antenna, faults
+   PASS own_checks (65 s)
+   PASS flat_timing (26 s)
+   PASS floorplan (6 s)
+   7 passed, 0 failed
+
+Both levels' final DEFs were identical to those signed off above, and the
+record check found every figure of the top equal to ``runs/signoff.csv``.
+The clone's folder had no locked copy of the limits beside it, so the lock
+check was not applicable there. It passed in the whole runs above.
+
