@@ -297,11 +297,13 @@ Collapse
 ~~~~~~~~
 
 The slice sends a collapse request (page, the sharers other than the writer,
-slice and entry) to the ordering unit. It first waits until every response that
-it issued before the collapse decision has completed its handshake at a link
-port. This keeps an invalidation from overtaking an earlier REPLICA,
-REPLICA_GRANT or WRITE_DONE to the same peer. Responses issued after the
-decision are not waited for.
+slice and entry) to the ordering unit. It first waits until every REPLICA,
+REPLICA_GRANT and WRITE_DONE that it issued before the collapse decision has
+completed its handshake at a link port. This keeps an invalidation from
+overtaking an earlier response that leaves a peer holding a copy or owning a
+page. The collapse does not wait for a READ_HOME or ERROR, nor for any response
+issued after the decision, so an invalidation can complete its handshake
+before an earlier READ_HOME or ERROR of its slice.
 
 The ordering unit takes collapses in arrival order. It sends one invalidation
 per sharer in ascending peer order. The bit of a peer becomes pending when its
@@ -356,6 +358,8 @@ unconstrained.
        across the response and invalidation ports
    * - a REPLICA or WRITE_DONE and a later collapse of its page
      - as for a grant
+   * - a READ_HOME or ERROR of the same slice and a later collapse
+     - either order at the ports. The collapse does not wait for them
    * - a release and a lookup of the same set
      - each sees the other's directory update, through the one-entry bypass
    * - a full pending-write table
@@ -399,11 +403,11 @@ Latency
 
 Edge 0 is the edge at which a write is accepted at its port. With all slices
 idle, ``link_inv_ready`` high and no other traffic, the first invalidation of
-the collapse completes its handshake by edge 12. A collapse also waits for
-every earlier response of its slice (section Collapse). A READ of another page
-in the same slice, accepted one edge before the write, therefore moves the
-first invalidation to edge 16 with all ports ready (testbench latency run, run
-r14).
+the collapse completes its handshake by edge 12. The same bound holds when a
+READ of another page in the same slice, answered READ_HOME, was accepted one
+edge before the write, and when that READ_HOME waits at a link port that is
+not ready, because a collapse does not wait for a READ_HOME (section
+Collapse).
 
 When the droop alarm of the sensor rises, no link request is accepted after
 the sixth rising edge of ``clk`` that follows. Hub notices are not stalled.

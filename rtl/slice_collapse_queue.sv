@@ -1,4 +1,5 @@
-// Collapse requests, each held until the responses issued before it have completed.
+// Collapse requests, each held until the REPLICA, REPLICA_GRANT and WRITE_DONE responses issued
+// before it have completed.
 module slice_collapse_queue
   import rre_pkg::*;
 #(
@@ -18,7 +19,8 @@ module slice_collapse_queue
   output logic                       room_two,
 
   // RESPONSE COUNTS PER LINK PORT
-  input  logic [1:0][COUNT_BITS-1:0] issued,
+  // hold: the completion count at which every held response issued so far has completed
+  input  logic [1:0][COUNT_BITS-1:0] hold,
   input  logic [1:0][COUNT_BITS-1:0] completed,
 
   // PORT
@@ -51,8 +53,10 @@ module slice_collapse_queue
 
   // HOLD
   // A response count is compared for equality only, and the result is kept per slot, because the
-  // completion count goes on past the snapshot while the request waits for a credit. A response
-  // pushed at the edge of the collapse decision is impossible, since one lookup decides per edge.
+  // completion count goes on past the snapshot while the request waits for a credit. A port with
+  // no held response outstanding (hold == completed) is marked reached when the slot is written,
+  // since the hold count then moves on with the completion count. A response pushed at the edge
+  // of the collapse decision is impossible, since one lookup decides per edge.
   logic [1:0][COUNT_BITS-1:0] snapshot [DEPTH];
   logic [1:0]                 reached [DEPTH];
   logic                       head_clear;
@@ -77,7 +81,7 @@ module slice_collapse_queue
     if (!rst_n) begin
       none_outstanding <= 1'b1;
     end else begin
-      none_outstanding <= (issued[0] == completed[0]) && (issued[1] == completed[1]);
+      none_outstanding <= (hold[0] == completed[0]) && (hold[1] == completed[1]);
     end
   end
 
@@ -91,7 +95,7 @@ module slice_collapse_queue
       .clk     (clk),
       .scan_en (scan_en),
       .enable  (enqueue && write_pointer == POINTER_BITS'(i)),
-      .d       ({push_page, push_peers, push_entry, issued}),
+      .d       ({push_page, push_peers, push_entry, hold}),
       .q       (slot[i])
     );
   end
@@ -118,7 +122,7 @@ module slice_collapse_queue
       end
       for (int i = 0; i < DEPTH; i++) begin
         if (enqueue && write_pointer == POINTER_BITS'(i)) begin
-          completed_seen[i] <= '0;
+          completed_seen[i] <= {hold[1] == completed[1], hold[0] == completed[0]};
         end else begin
           completed_seen[i] <= reached[i];
         end

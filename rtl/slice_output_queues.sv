@@ -125,13 +125,24 @@ module slice_output_queues
   end
 
   // RESPONSE COUNTS FOR THE COLLAPSE HOLD
+  // A collapse waits only for the REPLICA, REPLICA_GRANT and WRITE_DONE responses issued before
+  // it, since a READ_HOME or ERROR leaves the peer no copy that an invalidation could overtake.
+  // Responses complete in issue order at each link port, so the hold count of a port is the issue
+  // count just after its last such response. While none of them is outstanding, the hold count
+  // follows the completion count, so that hold == completed means that none is outstanding.
   logic [1:0][COUNT_BITS-1:0] issued;
   logic [1:0][COUNT_BITS-1:0] completed;
+  logic [1:0][COUNT_BITS-1:0] hold;
+  logic                       result_holds;
+
+  assign result_holds = (result_code == RSP_REPLICA) || (result_code == RSP_REPLICA_GRANT)
+                        || (result_code == RSP_WRITE_DONE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issued <= '0;
       completed <= '0;
+      hold <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         if (rsp_push && result_port == p[0]) begin
@@ -139,6 +150,11 @@ module slice_output_queues
         end
         if (rsp_completed[p]) begin
           completed[p] <= completed[p] + 1'b1;
+        end
+        if (rsp_push && result_port == p[0] && result_holds) begin
+          hold[p] <= issued[p] + 1'b1;
+        end else if (hold[p] == completed[p]) begin
+          hold[p] <= completed[p] + COUNT_BITS'(rsp_completed[p]);
         end
       end
     end
@@ -199,7 +215,7 @@ module slice_output_queues
     .push_entry    (result_entry),
     .room_one      (col_room_one),
     .room_two      (col_room_two),
-    .issued        (issued),
+    .hold          (hold),
     .completed     (completed),
     .col_valid     (col_valid),
     .col_page      (col_page),
@@ -222,6 +238,11 @@ module slice_output_queues
     rsp_credits[0] <= RSP_CREDIT_BITS'(TOP_RSP_QUEUE));
   rsp_credit_bound_1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     rsp_credits[1] <= RSP_CREDIT_BITS'(TOP_RSP_QUEUE));
+  // The hold count lies between the completion and the issue counts of its port.
+  hold_bound_0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    COUNT_BITS'(hold[0] - completed[0]) <= COUNT_BITS'(issued[0] - completed[0]));
+  hold_bound_1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    COUNT_BITS'(hold[1] - completed[1]) <= COUNT_BITS'(issued[1] - completed[1]));
   hrel_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     hrel_credits <= HREL_CREDIT_BITS'(TOP_HREL_QUEUE));
 `endif
