@@ -574,13 +574,15 @@ module methone_rre_tb;
     if (core_init && reset_edges == 0 && link_ack_ready !== 1'b1) fail("link_ack_ready low after initialisation");
   endfunction
 
-  // An invalidation must not be offered while an older response of its slice is still waiting.
+  // An invalidation must not be offered while an older REPLICA, REPLICA_GRANT or WRITE_DONE of its
+  // slice is still waiting. An older READ_HOME or ERROR may be overtaken.
   function automatic void check_grant_order();
     logic [31:0] page = link_inv_data[31:0];
     longint accepted = model.head_accepted(page);
     if (accepted < 0) return;
     for (int k = 0; k < 2; k++) begin
-      if (snk_valid_now[k] === 1'b1 && snk_data_now[k][34:32] == page[2:0] && visible_since[k] <= accepted) begin
+      if (snk_valid_now[k] === 1'b1 && snk_data_now[k][34:32] == page[2:0] && visible_since[k] <= accepted &&
+          snk_data_now[k][3:0] inside {RSP_REPLICA, RSP_REPLICA_GRANT, RSP_WRITE_DONE}) begin
         fail($sformatf("link_inv: page %h peer %0d offered while link_rsp%0d still holds %h, offered before the write",
                        page, link_inv_data[41:39], k, snk_data_now[k]));
       end
@@ -1259,22 +1261,24 @@ module methone_rre_tb;
       read_ahead_latency();
     endtask
 
-    // The READ_HOME is accepted one edge ahead of the write and reaches the slice first, so the
-    // slice issues it before the collapse decision and the collapse waits for its handshake.
-    // The interface gives no bound for this case, so only the order is checked.
+    // The READ is accepted one edge ahead of the write and reaches the slice first, so its READ_HOME
+    // is issued before the collapse decision. The collapse does not wait for it, and in the second
+    // pass the READ_HOME's port is held not ready until the invalidation has completed.
     task automatic read_ahead_latency();
-      int read_ports [3] = '{LINK0, LINK1, LINK0};
-      int write_sources [3] = '{LINK1, LINK0, HUB};
-      logic [31:0] shared [8][3];
-      logic [2:0] sharer [8][3];
-      longint worst [3] = '{3{0}};
+      logic [31:0] shared [2][2][3][8];
+      logic [2:0] sharer [2][2][3][8];
+      longint worst [2][2][3] = '{default: '{default: '{default: 0}}};
       longint worst_all = 0;
-      $display("latency: first invalidation of a write accepted one edge after a READ_HOME of another page of its slice");
-      for (int s = 0; s < 8; s++) begin
-        for (int v = 0; v < 3; v++) begin
-          shared[s][v] = fresh_page(s);
-          sharer[s][v] = 3'(rnd(8));
-          send_read(rnd(2), sharer[s][v], shared[s][v], RSP_REPLICA_GRANT);
+      $display("latency: first invalidation of a write accepted one edge after a READ_HOME of another page of its slice, limit 12 edges");
+      for (int held = 0; held < 2; held++) begin
+        for (int read_port = 0; read_port < 2; read_port++) begin
+          for (int source = 0; source < 3; source++) begin
+            for (int s = 0; s < 8; s++) begin
+              shared[held][read_port][source][s] = fresh_page(s);
+              sharer[held][read_port][source][s] = 3'(rnd(8));
+              send_read(rnd(2), sharer[held][read_port][source][s], shared[held][read_port][source][s], RSP_REPLICA_GRANT);
+            end
+          end
         end
       end
       quiet();
@@ -1282,46 +1286,89 @@ module methone_rre_tb;
       // No read of an unshared page reaches 255, so every read below is answered READ_HOME.
       reg_write(REG_THRESHOLD, 16'd255);
       step(2);
-      for (int s = 0; s < 8; s++) begin
-        for (int v = 0; v < 3; v++) begin
-          logic [31:0] page = shared[s][v];
-          logic [31:0] other = fresh_page(s);
-          logic [2:0] writer = sharer[s][v] + 3'(1 + rnd(7));
-          int read_port = read_ports[v];
-          int source = write_sources[v];
-          longint read_edge;
-          longint write_edge;
-          longint home_edge;
-          longint inv_at;
-          clear_logs();
-          send_read(read_port, 3'(rnd(8)), other, RSP_READ_HOME);
-          step(1);
-          if (source == HUB) send_hub(page);
-          else send_write(source, writer, page);
-          quiet();
+      for (int held = 0; held < 2; held++) begin
+        for (int read_port = 0; read_port < 2; read_port++) begin
+          for (int source = 0; source < 3; source++) begin
+            for (int s = 0; s < 8; s++) begin
+              logic [31:0] page = shared[held][read_port][source][s];
+              logic [31:0] other = fresh_page(s);
+              logic [2:0] peer = sharer[held][read_port][source][s];
+              logic [2:0] writer = peer + 3'(1 + rnd(7));
+              longint read_edge = -1;
+              longint write_edge = -1;
+              longint ready_at = -1;
+              longint home_edge;
+              longint inv_at;
+              int waited = 0;
+              clear_logs();
+              link_accept_edges.delete();
+              hub_accept_edges.delete();
+              edge_logging = 1'b1;
+              if (held) ready_mode[read_port] = READY_LOW;
+              send_read(read_port, 3'(rnd(8)), other, RSP_READ_HOME);
+              step(1);
+              if (source == HUB) send_hub(page);
+              else send_write(source, writer, page);
 
-          read_edge = last_accept_edge[read_port];
-          write_edge = last_accept_edge[source];
-          home_edge = done_edge(other, read_port);
-          inv_at = inv_edge(page, sharer[s][v]);
-          if (write_edge - read_edge != 1) begin
-            fail($sformatf("latency: READ on %s at edge %0d and write on %s at edge %0d are not one edge apart",
-                           source_name(read_port), read_edge, source_name(source), write_edge));
-          end else if (home_edge < 0 || inv_at < 0) begin
-            fail($sformatf("latency: page %h READ_HOME at edge %0d, page %h invalidation at edge %0d", other, home_edge,
-                           page, inv_at));
-          end else if (inv_at <= home_edge) begin
-            fail($sformatf("latency: slice %0d invalidated page %h peer %0d at edge %0d, before the handshake of the earlier READ_HOME of page %h on %s at edge %0d",
-                           s, page, sharer[s][v], inv_at, other, sink_name(read_port), home_edge));
-          end else if (inv_at - write_edge > worst[v]) begin
-            worst[v] = inv_at - write_edge;
+              // A late invalidation shows in the figure, so the wait on a held port ends quietly after 40 edges.
+              if (held) begin
+                while (inv_edge(page, peer) < 0 && waited < 40) begin
+                  step(1);
+                  waited++;
+                end
+                if (inv_edge(page, peer) >= 0 && (snk_valid_now[read_port] !== 1'b1 ||
+                    snk_data_now[read_port][63:32] != other || snk_data_now[read_port][3:0] != RSP_READ_HOME)) begin
+                  fail($sformatf("latency: READ_HOME of page %h not waiting at %s when page %h was invalidated",
+                                 other, sink_name(read_port), page));
+                end
+                step(4);
+                if (done_count(other) != 0) fail($sformatf("latency: READ_HOME of page %h completed while %s was not ready",
+                                                           other, sink_name(read_port)));
+                ready_mode[read_port] = READY_ALWAYS;
+                ready_at = cycle;
+              end
+              quiet();
+              edge_logging = 1'b0;
+
+              if (link_accept_edges.size() > 0) read_edge = link_accept_edges[0];
+              if (source == HUB && hub_accept_edges.size() > 0) write_edge = hub_accept_edges[0];
+              if (source != HUB && link_accept_edges.size() > 1) write_edge = link_accept_edges[1];
+              home_edge = done_edge(other, read_port);
+              inv_at = inv_edge(page, peer);
+              if (write_edge - read_edge != 1) begin
+                fail($sformatf("latency: READ on %s at edge %0d and write on %s at edge %0d are not one edge apart",
+                               source_name(read_port), read_edge, source_name(source), write_edge));
+              end else if (inv_at < 0) begin
+                fail($sformatf("latency: no invalidation of page %h peer %0d", page, peer));
+              end else if (inv_at - write_edge > worst[held][read_port][source]) begin
+                worst[held][read_port][source] = inv_at - write_edge;
+              end
+              if (done_count(other) != 1 || home_edge < 0) begin
+                fail($sformatf("latency: READ_HOME of page %h completed %0d times, expected once on %s", other, done_count(other),
+                               sink_name(read_port)));
+              end else if (held && home_edge <= ready_at) begin
+                fail($sformatf("latency: READ_HOME of page %h completed at edge %0d, before %s was ready again at edge %0d",
+                               other, home_edge, sink_name(read_port), ready_at));
+              end
+              if (done_count(page) != 1) fail($sformatf("latency: write to page %h completed %0d times", page, done_count(page)));
+            end
           end
-          if (done_count(page) != 1) fail($sformatf("latency: write to page %h completed %0d times", page, done_count(page)));
         end
       end
-      $display("latency: behind a READ_HOME, worst link_req1 %0d, link_req0 %0d, hub %0d edges", worst[0], worst[1], worst[2]);
-      for (int v = 0; v < 3; v++) if (worst[v] > worst_all) worst_all = worst[v];
+
+      for (int held = 0; held < 2; held++) begin
+        for (int read_port = 0; read_port < 2; read_port++) begin
+          string how = "taken at once";
+          if (held) how = "held until the invalidation";
+          $display("latency: READ_HOME on %s %s, worst write on link_req0 %0d, link_req1 %0d, hub %0d edges", sink_name(read_port),
+                   how, worst[held][read_port][LINK0], worst[held][read_port][LINK1], worst[held][read_port][HUB]);
+          for (int source = 0; source < 3; source++) begin
+            if (worst[held][read_port][source] > worst_all) worst_all = worst[held][read_port][source];
+          end
+        end
+      end
       $display("FIGURE first_inval_after_read_cycles %0d", worst_all);
+      if (worst_all > 12) fail($sformatf("latency: first invalidation behind a READ_HOME after %0d edges, limit 12", worst_all));
       reg_write(REG_THRESHOLD, 16'd1);
     endtask
 
