@@ -38,6 +38,10 @@ Messages model
   handshake order, and an acknowledgment FIFO from each peer
 - the ordering unit with a collapse queue, one invalidation per sharer in
   ascending peer order, and a pending-peer mask per entry
+- a collapse hold per response port, set at the collapse decision to the
+  number of queued responses up to and including the last REPLICA,
+  REPLICA_GRANT or WRITE_DONE, and lowered at each handshake of that port.
+  A READ_HOME behind the last of them is not waited for
 - one optional core reset, which drops all replicas and all responses on the
   link and keeps invalidations and acknowledgments in flight
 - home data as a version number that changes at each completion handshake,
@@ -139,7 +143,8 @@ its model, runs it on one thread to obtain a shortest trace, and fails unless
 the named error appears. Its traces are in
 ``build/model/switches/``. Neither target runs in CI.
 
-Results of ``make model MODEL_THREADS=3`` (run r14):
+Results of ``make model`` on 4 threads, after the collapse hold was narrowed
+to REPLICA, REPLICA_GRANT and WRITE_DONE:
 
 .. list-table::
    :header-rows: 1
@@ -152,19 +157,20 @@ Results of ``make model MODEL_THREADS=3`` (run r14):
      - Result
    * - messages
      - 373 bits
-     - 12,083,184
-     - 69,400,932
-     - 73 s
+     - 12,014,384
+     - 69,012,164
+     - 57 s
      - no error
    * - pipeline
      - 372 bits
      - 5,979,354
      - 18,021,375
-     - 43 s
+     - 33 s
      - no error
 
-Peak memory was 0.79 GB and 0.40 GB in separate runs of the same verifiers
-under ``/usr/bin/time`` (run r14).
+With the earlier hold on every response, the messages model had 12,083,184
+states (73 s on 3 threads, run r14). Peak memory was 0.79 GB and 0.40 GB in
+separate runs of the same verifiers under ``/usr/bin/time``.
 
 Counterexamples
 ---------------
@@ -183,8 +189,9 @@ not end as the trace does when the decision is in place.
      - every write holds an entry until its completion handshake (design
        review S5)
      - writes complete out of acceptance order
-   * - messages ``HOLD_ALL_RESPONSES``
-     - a collapse waits for every earlier response, not only grants (S1)
+   * - messages ``HOLD_REPLICAS_AND_WRITES``
+     - a collapse waits for every earlier REPLICA, REPLICA_GRANT and
+       WRITE_DONE, not only grants (S1)
      - REPLICA to a peer without a copy
    * - messages ``OLDER_WRITE_BLOCKS``
      - no write is issued to a slice while an older write for it is buffered
@@ -229,7 +236,8 @@ With the rule, peer 1's write waits in its entry until the WRITE_DONE on port
 the same switch ends in the deadlock of design review S3, which the pipeline
 model shows with a separate switch.
 
-Messages, ``HOLD_ALL_RESPONSES`` (old rule: hold only while a grant is out):
+Messages, ``HOLD_REPLICAS_AND_WRITES`` (old rule: hold only while a grant is
+out):
 
 #. Peers 0 and 1 read P on ports 0 and 1. Peer 0 gets READ_HOME, and peer 1
    gets REPLICA_GRANT, which completes its handshake.
@@ -240,7 +248,8 @@ Messages, ``HOLD_ALL_RESPONSES`` (old rule: hold only while a grant is out):
 #. Peer 1 drops its copy and acknowledges, then receives REPLICA.
 
 With the rule, no invalidation is offered until the REPLICA has completed its
-handshake.
+handshake. The READ_HOME to peer 0 in step 1 is not waited for, so the
+invalidation may overtake it.
 
 Messages, ``OLDER_WRITE_BLOCKS``:
 
@@ -390,5 +399,6 @@ What the models leave out
 - The reset epoch has one bit and there is one core reset. Acknowledgments
   older than three resets are not covered.
 - The crossbar to other slices, response and release merges, register ring,
-  droop stall, unknown opcodes and timing are not modeled. The latency of
+  droop stall, unknown opcodes and timing are not modeled. A collapse that
+  overtakes an earlier ERROR is therefore not covered, and the latency of
   the first invalidation is a testbench figure.

@@ -12,7 +12,7 @@ const
 -- SWITCHES
   CORE_RESET: true;
   WAIT_IN_ENTRY: true;        -- every write holds an entry until its completion handshake
-  HOLD_ALL_RESPONSES: true;   -- collapse waits for every earlier response, not only grants
+  HOLD_REPLICAS_AND_WRITES: true;  -- collapse waits for earlier REPLICA, REPLICA_GRANT and WRITE_DONE
   OLDER_WRITE_BLOCKS: true;   -- no write issued while an older write to the slice is buffered
   ACK_EPOCH: true;            -- acknowledgments of another epoch are stray
   RESET_DROPS_RESPONSES: true;
@@ -320,9 +320,26 @@ begin
   return false;
 end;
 
+-- Responses from the head of a port's queue up to and including the last
+-- REPLICA, REPLICA_GRANT or WRITE_DONE. A READ_HOME behind that one is not held.
+function held_responses(port: Port): 0 .. RESPONSE_DEPTH;
+var n: 0 .. RESPONSE_DEPTH;
+begin
+  n := 0;
+  for i := 0 to RESPONSE_DEPTH - 1 do
+    if i < responses[port].count then
+      if responses[port].item[i].code = REPLICA | responses[port].item[i].code = REPLICA_GRANT
+       | responses[port].item[i].code = WRITE_DONE then
+        n := i + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
 function collapse_may_start(e: Entry): boolean;
 begin
-  if HOLD_ALL_RESPONSES then
+  if HOLD_REPLICAS_AND_WRITES then
     return table[e].hold[0] = 0 & table[e].hold[1] = 0;
   else
     return !grant_queued();
@@ -423,9 +440,9 @@ begin
         table[e].peers[p] := IDLE;
       end;
     end;
-    if HOLD_ALL_RESPONSES then
+    if HOLD_REPLICAS_AND_WRITES then
       for port: Port do
-        table[e].hold[port] := responses[port].count;
+        table[e].hold[port] := held_responses(port);
       end;
     end;
     assert collapses.count < ENTRIES "collapse queue overflow";
@@ -739,7 +756,7 @@ ruleset port: Port do
     undefine responses[port].item[responses[port].count];
 
     for e: Entry do
-      if HOLD_ALL_RESPONSES & table[e].state = COLLAPSE then
+      if HOLD_REPLICAS_AND_WRITES & table[e].state = COLLAPSE then
         if table[e].hold[port] > 0 then
           table[e].hold[port] := table[e].hold[port] - 1;
         end;

@@ -37,14 +37,14 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.bin
 # so that the trace in the log is a shortest one.
 SWITCH_DIR := $(MODEL_DIR)/switches
 SWITCHES := \
-  messages.WAIT_IN_ENTRY messages.HOLD_ALL_RESPONSES messages.OLDER_WRITE_BLOCKS \
+  messages.WAIT_IN_ENTRY messages.HOLD_REPLICAS_AND_WRITES messages.OLDER_WRITE_BLOCKS \
   messages.ACK_EPOCH messages.RESET_DROPS_RESPONSES messages.GRANT_WAITS_FOR_WRITES \
   messages.RESTRICT_TO_WRITER \
   pipeline.BYPASS pipeline.RELEASE_IN_PIPELINE pipeline.WAIT_IN_ENTRY \
   pipeline.RESERVE_IN_FLIGHT
 
 expect.messages.WAIT_IN_ENTRY := writes complete out of acceptance order
-expect.messages.HOLD_ALL_RESPONSES := REPLICA to a peer without a copy
+expect.messages.HOLD_REPLICAS_AND_WRITES := REPLICA to a peer without a copy
 expect.messages.OLDER_WRITE_BLOCKS := writes complete out of acceptance order
 expect.messages.ACK_EPOCH := a replica is recorded or being invalidated
 expect.messages.RESET_DROPS_RESPONSES := unexpected READ_HOME
