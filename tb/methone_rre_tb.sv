@@ -1261,22 +1261,27 @@ module methone_rre_tb;
       read_ahead_latency();
     endtask
 
-    // The READ is accepted one edge ahead of the write and reaches the slice first, so its READ_HOME
-    // is issued before the collapse decision. The collapse does not wait for it, and in the second
-    // pass the READ_HOME's port is held not ready until the invalidation has completed.
+    // The request ahead is accepted one edge before the write and reaches the slice first, so its
+    // READ_HOME or ERROR is issued before the collapse decision. The collapse waits for neither, and
+    // in the second pass the response's port is held not ready until the invalidation has completed.
     task automatic read_ahead_latency();
-      logic [31:0] shared [2][2][3][8];
-      logic [2:0] sharer [2][2][3][8];
-      longint worst [2][2][3] = '{default: '{default: '{default: 0}}};
+      logic [31:0] shared [2][2][2][3][8];
+      logic [2:0] sharer [2][2][2][3][8];
+      longint worst [2][2][2][3] = '{default: '{default: '{default: '{default: 0}}}};
+      longint worst_kind [2] = '{0, 0};
       longint worst_all = 0;
-      $display("latency: first invalidation of a write accepted one edge after a READ_HOME of another page of its slice, limit 12 edges");
-      for (int held = 0; held < 2; held++) begin
-        for (int read_port = 0; read_port < 2; read_port++) begin
-          for (int source = 0; source < 3; source++) begin
-            for (int s = 0; s < 8; s++) begin
-              shared[held][read_port][source][s] = fresh_page(s);
-              sharer[held][read_port][source][s] = 3'(rnd(8));
-              send_read(rnd(2), sharer[held][read_port][source][s], shared[held][read_port][source][s], RSP_REPLICA_GRANT);
+      string code_name [2] = '{"READ_HOME", "ERROR"};
+      $display("latency: first invalidation of a write accepted one edge after a READ_HOME or ERROR of another page of its slice, limit 12 edges");
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int held = 0; held < 2; held++) begin
+          for (int ahead_port = 0; ahead_port < 2; ahead_port++) begin
+            for (int source = 0; source < 3; source++) begin
+              for (int s = 0; s < 8; s++) begin
+                shared[kind][held][ahead_port][source][s] = fresh_page(s);
+                sharer[kind][held][ahead_port][source][s] = 3'(rnd(8));
+                send_read(rnd(2), sharer[kind][held][ahead_port][source][s], shared[kind][held][ahead_port][source][s],
+                          RSP_REPLICA_GRANT);
+              end
             end
           end
         end
@@ -1286,89 +1291,104 @@ module methone_rre_tb;
       // No read of an unshared page reaches 255, so every read below is answered READ_HOME.
       reg_write(REG_THRESHOLD, 16'd255);
       step(2);
-      for (int held = 0; held < 2; held++) begin
-        for (int read_port = 0; read_port < 2; read_port++) begin
-          for (int source = 0; source < 3; source++) begin
-            for (int s = 0; s < 8; s++) begin
-              logic [31:0] page = shared[held][read_port][source][s];
-              logic [31:0] other = fresh_page(s);
-              logic [2:0] peer = sharer[held][read_port][source][s];
-              logic [2:0] writer = peer + 3'(1 + rnd(7));
-              longint read_edge = -1;
-              longint write_edge = -1;
-              longint ready_at = -1;
-              longint home_edge;
-              longint inv_at;
-              int waited = 0;
-              clear_logs();
-              link_accept_edges.delete();
-              hub_accept_edges.delete();
-              edge_logging = 1'b1;
-              if (held) ready_mode[read_port] = READY_LOW;
-              send_read(read_port, 3'(rnd(8)), other, RSP_READ_HOME);
-              step(1);
-              if (source == HUB) send_hub(page);
-              else send_write(source, writer, page);
-
-              // A late invalidation shows in the figure, so the wait on a held port ends quietly after 40 edges.
-              if (held) begin
-                while (inv_edge(page, peer) < 0 && waited < 40) begin
-                  step(1);
-                  waited++;
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int held = 0; held < 2; held++) begin
+          for (int ahead_port = 0; ahead_port < 2; ahead_port++) begin
+            for (int source = 0; source < 3; source++) begin
+              for (int s = 0; s < 8; s++) begin
+                logic [31:0] page = shared[kind][held][ahead_port][source][s];
+                logic [31:0] other = fresh_page(s);
+                logic [2:0] peer = sharer[kind][held][ahead_port][source][s];
+                logic [2:0] writer = peer + 3'(1 + rnd(7));
+                logic [3:0] opcode = OP_READ;
+                logic [3:0] code = RSP_READ_HOME;
+                longint ahead_edge = -1;
+                longint write_edge = -1;
+                longint ready_at = -1;
+                longint answer_edge;
+                longint inv_at;
+                int waited = 0;
+                if (kind == 1) begin
+                  opcode = (rnd(2) == 0) ? 4'd0 : 4'(5 + rnd(11));
+                  code = RSP_ERROR;
                 end
-                if (inv_edge(page, peer) >= 0 && (snk_valid_now[read_port] !== 1'b1 ||
-                    snk_data_now[read_port][63:32] != other || snk_data_now[read_port][3:0] != RSP_READ_HOME)) begin
-                  fail($sformatf("latency: READ_HOME of page %h not waiting at %s when page %h was invalidated",
-                                 other, sink_name(read_port), page));
-                end
-                step(4);
-                if (done_count(other) != 0) fail($sformatf("latency: READ_HOME of page %h completed while %s was not ready",
-                                                           other, sink_name(read_port)));
-                ready_mode[read_port] = READY_ALWAYS;
-                ready_at = cycle;
-              end
-              quiet();
-              edge_logging = 1'b0;
+                clear_logs();
+                link_accept_edges.delete();
+                hub_accept_edges.delete();
+                edge_logging = 1'b1;
+                if (held) ready_mode[ahead_port] = READY_LOW;
+                send_link(ahead_port, opcode, 3'(rnd(8)), other, code);
+                step(1);
+                if (source == HUB) send_hub(page);
+                else send_write(source, writer, page);
 
-              if (link_accept_edges.size() > 0) read_edge = link_accept_edges[0];
-              if (source == HUB && hub_accept_edges.size() > 0) write_edge = hub_accept_edges[0];
-              if (source != HUB && link_accept_edges.size() > 1) write_edge = link_accept_edges[1];
-              home_edge = done_edge(other, read_port);
-              inv_at = inv_edge(page, peer);
-              if (write_edge - read_edge != 1) begin
-                fail($sformatf("latency: READ on %s at edge %0d and write on %s at edge %0d are not one edge apart",
-                               source_name(read_port), read_edge, source_name(source), write_edge));
-              end else if (inv_at < 0) begin
-                fail($sformatf("latency: no invalidation of page %h peer %0d", page, peer));
-              end else if (inv_at - write_edge > worst[held][read_port][source]) begin
-                worst[held][read_port][source] = inv_at - write_edge;
+                // A late invalidation shows in the figure, so the wait on a held port ends quietly after 40 edges.
+                if (held) begin
+                  while (inv_edge(page, peer) < 0 && waited < 40) begin
+                    step(1);
+                    waited++;
+                  end
+                  if (inv_edge(page, peer) >= 0 && (snk_valid_now[ahead_port] !== 1'b1 ||
+                      snk_data_now[ahead_port][63:32] != other || snk_data_now[ahead_port][3:0] != code)) begin
+                    fail($sformatf("latency: %s of page %h not waiting at %s when page %h was invalidated",
+                                   code_name[kind], other, sink_name(ahead_port), page));
+                  end
+                  step(4);
+                  if (done_count(other) != 0) fail($sformatf("latency: %s of page %h completed while %s was not ready",
+                                                             code_name[kind], other, sink_name(ahead_port)));
+                  ready_mode[ahead_port] = READY_ALWAYS;
+                  ready_at = cycle;
+                end
+                quiet();
+                edge_logging = 1'b0;
+
+                if (link_accept_edges.size() > 0) ahead_edge = link_accept_edges[0];
+                if (source == HUB && hub_accept_edges.size() > 0) write_edge = hub_accept_edges[0];
+                if (source != HUB && link_accept_edges.size() > 1) write_edge = link_accept_edges[1];
+                answer_edge = done_edge(other, ahead_port);
+                inv_at = inv_edge(page, peer);
+                if (write_edge - ahead_edge != 1) begin
+                  fail($sformatf("latency: opcode %0d on %s at edge %0d and write on %s at edge %0d are not one edge apart",
+                                 opcode, source_name(ahead_port), ahead_edge, source_name(source), write_edge));
+                end else if (inv_at < 0) begin
+                  fail($sformatf("latency: no invalidation of page %h peer %0d", page, peer));
+                end else if (inv_at - write_edge > worst[kind][held][ahead_port][source]) begin
+                  worst[kind][held][ahead_port][source] = inv_at - write_edge;
+                end
+                if (done_count(other) != 1 || answer_edge < 0) begin
+                  fail($sformatf("latency: %s of page %h completed %0d times, expected once on %s", code_name[kind], other,
+                                 done_count(other), sink_name(ahead_port)));
+                end else if (held && answer_edge <= ready_at) begin
+                  fail($sformatf("latency: %s of page %h completed at edge %0d, before %s was ready again at edge %0d",
+                                 code_name[kind], other, answer_edge, sink_name(ahead_port), ready_at));
+                end
+                if (done_count(page) != 1) fail($sformatf("latency: write to page %h completed %0d times", page, done_count(page)));
               end
-              if (done_count(other) != 1 || home_edge < 0) begin
-                fail($sformatf("latency: READ_HOME of page %h completed %0d times, expected once on %s", other, done_count(other),
-                               sink_name(read_port)));
-              end else if (held && home_edge <= ready_at) begin
-                fail($sformatf("latency: READ_HOME of page %h completed at edge %0d, before %s was ready again at edge %0d",
-                               other, home_edge, sink_name(read_port), ready_at));
-              end
-              if (done_count(page) != 1) fail($sformatf("latency: write to page %h completed %0d times", page, done_count(page)));
             end
           end
         end
       end
 
-      for (int held = 0; held < 2; held++) begin
-        for (int read_port = 0; read_port < 2; read_port++) begin
-          string how = "taken at once";
-          if (held) how = "held until the invalidation";
-          $display("latency: READ_HOME on %s %s, worst write on link_req0 %0d, link_req1 %0d, hub %0d edges", sink_name(read_port),
-                   how, worst[held][read_port][LINK0], worst[held][read_port][LINK1], worst[held][read_port][HUB]);
-          for (int source = 0; source < 3; source++) begin
-            if (worst[held][read_port][source] > worst_all) worst_all = worst[held][read_port][source];
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int held = 0; held < 2; held++) begin
+          for (int ahead_port = 0; ahead_port < 2; ahead_port++) begin
+            string how = "taken at once";
+            if (held) how = "held until the invalidation";
+            $display("latency: %s on %s %s, worst write on link_req0 %0d, link_req1 %0d, hub %0d edges", code_name[kind],
+                     sink_name(ahead_port), how, worst[kind][held][ahead_port][LINK0], worst[kind][held][ahead_port][LINK1],
+                     worst[kind][held][ahead_port][HUB]);
+            for (int source = 0; source < 3; source++) begin
+              if (worst[kind][held][ahead_port][source] > worst_kind[kind]) worst_kind[kind] = worst[kind][held][ahead_port][source];
+            end
           end
         end
+        if (worst_kind[kind] > worst_all) worst_all = worst_kind[kind];
       end
+      $display("latency: worst first invalidation behind a READ_HOME %0d edges, behind an ERROR %0d edges", worst_kind[0],
+               worst_kind[1]);
       $display("FIGURE first_inval_after_read_cycles %0d", worst_all);
-      if (worst_all > 12) fail($sformatf("latency: first invalidation behind a READ_HOME after %0d edges, limit 12", worst_all));
+      if (worst_kind[0] > 12) fail($sformatf("latency: first invalidation behind a READ_HOME after %0d edges, limit 12", worst_kind[0]));
+      if (worst_kind[1] > 12) fail($sformatf("latency: first invalidation behind an ERROR after %0d edges, limit 12", worst_kind[1]));
       reg_write(REG_THRESHOLD, 16'd1);
     endtask
 
@@ -2074,26 +2094,57 @@ module methone_rre_tb;
         if (inv_count(granted) != 1 || inv_edge(granted, 3) < 0) fail($sformatf("collapse_release: grant of page %h was lost", granted));
       end
 
-      $display("collapse_release: collapses wait for earlier grants, replicas and write completions (R2, S1)");
-      for (int variant = 0; variant < 5; variant++) begin
-        int held = (variant == 4) ? RSP1 : RSP0;
+      // Variants 0 to 4 hold a response to the collapsing page, or a WRITE_DONE of another page of its
+      // slice. Variants 5 to 8 hold a grant or a REPLICA of another page of the slice.
+      $display("collapse_release: collapses wait for earlier grants, replicas and write completions of their slice (R2, S1)");
+      for (int variant = 0; variant < 9; variant++) begin
+        int held = (variant inside {4, 6, 8}) ? RSP1 : RSP0;
+        bit other_page = (variant == 3 || variant >= 5);
+        logic [31:0] waiting;
+        logic [3:0] code = RSP_REPLICA_GRANT;
+        longint offered_at = -1;
         longint response_edge;
         page = fresh_page();
         other = fresh_page(page[2:0]);
-        if (variant == 2 || variant == 3) make_shared(page, 8'h40);
+        waiting = other_page ? other : page;
+        if (variant inside {2, 3, 5, 6, 7, 8}) make_shared(page, 8'h40);
+        if (variant >= 7) make_shared(other, 8'h08);
         clear_logs();
         ready_mode[held] = READY_LOW;
-        if (variant == 2) send_read(held, 3'd6, page, RSP_REPLICA);
-        else if (variant == 3) send_write(held, 3'd6, other);
-        else send_read(held, 3'd6, page, RSP_REPLICA_GRANT);
+        if (variant == 2) begin
+          code = RSP_REPLICA;
+          send_read(held, 3'd6, page, RSP_REPLICA);
+        end else if (variant == 3) begin
+          code = RSP_WRITE_DONE;
+          send_write(held, 3'd6, other);
+        end else if (variant >= 7) begin
+          code = RSP_REPLICA;
+          send_read(held, 3'd3, other, RSP_REPLICA);
+        end else if (variant >= 5) begin
+          send_read(held, 3'd3, other, RSP_REPLICA_GRANT);
+        end else begin
+          send_read(held, 3'd6, page, RSP_REPLICA_GRANT);
+        end
         step(30);
-        if (variant == 1) send_write(1 - held, 3'd2, page);
+        if (snk_valid_now[held] !== 1'b1 || snk_data_now[held][63:32] != waiting || snk_data_now[held][3:0] != code) begin
+          fail($sformatf("collapse_release: variant %0d has no response %0d of page %h waiting at %s", variant, code,
+                         waiting, sink_name(held)));
+        end
+        if (variant inside {1, 6, 7}) send_write(1 - held, 3'd2, page);
         else send_hub(page);
-        step(150);
-        if (inv_count(page) != 0) fail($sformatf("collapse_release: variant %0d invalidated peer 6 while its response was held", variant));
+
+        // Every edge is watched, so that an offer is caught even if the port would not take it.
+        for (int i = 0; i < 150 && offered_at < 0; i++) begin
+          step(1);
+          if (snk_valid_now[INV] === 1'b1 && snk_data_now[INV][31:0] == page) offered_at = cycle;
+        end
+        if (offered_at >= 0) begin
+          fail($sformatf("collapse_release: variant %0d offered an invalidation of page %h at edge %0d while %s held %h",
+                         variant, page, offered_at, sink_name(held), snk_data_now[held]));
+        end
         ready_mode[held] = READY_ALWAYS;
         quiet();
-        response_edge = (variant == 3) ? done_edge(other, held) : done_edge(page, held);
+        response_edge = done_edge(waiting, held);
         if (inv_edge(page, 6) <= response_edge) begin
           fail($sformatf("collapse_release: variant %0d invalidation at edge %0d, held response at %0d", variant,
                          inv_edge(page, 6), response_edge));
