@@ -222,12 +222,17 @@ Third round
        before the write delays the first invalidation to edge 16 (run r14),
        with all ports ready.
      - medium
-     - No change to the design. The latency figure is specified with no
-       other traffic, and we count an earlier response of the same slice as
-       contention. Counting only REPLICA, REPLICA_GRANT and WRITE_DONE to
-       the peers of the collapse would remove the delay, and is left for an
-       ECO of the slice.
-     - bench ``latency`` (figure first_inval_after_read_cycles)
+     - Fixed in the slice RTL after the freeze. A collapse waits only for
+       the REPLICA, REPLICA_GRANT and WRITE_DONE responses issued before it,
+       through a hold count per link port that follows the last such
+       response. Both levels were rebuilt with the outline, ports and pins
+       unchanged (section RTL freeze of the README). Behind a READ_HOME the
+       first invalidation now leaves at edge 10, also with the READ_HOME's
+       port not ready.
+     - bench ``latency`` (bound of 12 edges behind a READ_HOME, figure
+       first_inval_after_read_cycles), which fails at 16 edges on the RTL
+       before the fix, and bench ``collapse_release`` for the responses that
+       must still be waited for (run r17)
    * - T3
      - A duplicate acknowledgment delayed past its collapse (at least about
        1,030 cycles, for the aging to let the page be granted again) matches

@@ -404,10 +404,11 @@ Latency
 Edge 0 is the edge at which a write is accepted at its port. With all slices
 idle, ``link_inv_ready`` high and no other traffic, the first invalidation of
 the collapse completes its handshake by edge 12. The same bound holds when a
-READ of another page in the same slice, answered READ_HOME, was accepted one
-edge before the write, and when that READ_HOME waits at a link port that is
-not ready, because a collapse does not wait for a READ_HOME (section
-Collapse).
+request to another page in the same slice that is answered READ_HOME or
+ERROR was accepted one edge before the write, and when that response waits at
+a link port that is not ready, because a collapse does not wait for either
+(section Collapse). An earlier REPLICA, REPLICA_GRANT or WRITE_DONE of the slice is
+other traffic, since the collapse waits for its handshake.
 
 When the droop alarm of the sensor rises, no link request is accepted after
 the sixth rising edge of ``clk`` that follows. Hub notices are not stalled.
@@ -417,7 +418,7 @@ after it falls.
 Each slice takes one lookup every two cycles. Over uniformly interleaved
 pages, with all outputs ready, the engine can therefore take up to two
 requests per cycle. A random choice of pages sometimes puts two requests on
-one slice, and the workload run of the testbench sustains 1.975 (run r13)
+one slice, and the workload run of the testbench sustains 1.975 (run r17)
 against the specification's 1.95.
 
 Registers

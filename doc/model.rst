@@ -143,8 +143,8 @@ its model, runs it on one thread to obtain a shortest trace, and fails unless
 the named error appears. Its traces are in
 ``build/model/switches/``. Neither target runs in CI.
 
-Results of ``make model`` on 4 threads, after the collapse hold was narrowed
-to REPLICA, REPLICA_GRANT and WRITE_DONE:
+Results of ``make model`` on 4 threads, with the collapse hold narrowed to
+REPLICA, REPLICA_GRANT and WRITE_DONE (run r17):
 
 .. list-table::
    :header-rows: 1
