@@ -4,11 +4,10 @@ Methone-RRE integration
 Methone-RRE reaches the chip as one hard block, ``methone_rre``, in ASAP7 at
 900 MHz. Inside it are eight instances of the hardened slice ``rre_slice``
 (three SRAMs each) and the droop and temperature sensor ``droop_temp_sensor``.
-Both levels give SIGNOFF PASS on the layouts of run r13, which clean
-rebuilds gave again and signed off again in runs r15 and r16. The slice's
-layout is the one of run r12. The delivered top is that layout as the ECO
-epoch_reload edits it, which gives SIGNOFF PASS under its own configuration
-(run r16). Ports, messages and registers are specified in the interface
+Both levels give SIGNOFF PASS on the layouts of run r17, a clean rebuild
+from the RTL with the slice's narrowed collapse hold. The delivered top is
+that layout as the ECO epoch_reload edits it, which gives SIGNOFF PASS under
+its own configuration (run r17). Ports, messages and registers are specified in the interface
 (section Ports), and the budgets are derived in the plan (section Timing
 budgets).
 
@@ -18,24 +17,22 @@ Hand-off set
 ``make views`` copies every file below into ``build/handoff``, and ``make
 handoff-sdc`` writes, checks and copies the four constraint files by mode
 alone. The top is the frozen top's routed database as the ECO epoch_reload
-edits it (13 cells added, 19 nets rerouted, nothing moved), which its own
-sign-off configuration judged in run r16. The slice's files and the
-sensor's views are those that the sign-off command judged in runs r13 and
-r15. The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+edits it (14 cells added, 22 nets rerouted, nothing moved), which its own
+sign-off configuration judged in run r17. The slice's files and the
+sensor's views are those that the sign-off command judged in run r17. The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
 0 C), and one set of RC rules serves all three.
 
 =====================================  ======================================================  ===========
 File                                   Contents                                                Run
 =====================================  ======================================================  ===========
-``methone_rre.gds``                    the routed top with the slice's GDS in place            r16 (ECO)
-``methone_rre.lef``                    abstract, M1 to M9 blocked over the whole die           r16 (ECO)
-``methone_rre_ss.lib`` (tt, ff)        timing view of each corner, from the extracted layout   r16 (ECO)
-``methone_rre.v``                      final netlist, slices and sensor as instances           r16 (ECO)
-``methone_rre.spef``                   extracted parasitics of the top                         r16 (ECO)
-``methone_rre_func.sdc`` (shift)       constraints of each mode for any timer                  r16 (ECO)
+``methone_rre.gds``                    the routed top with the slice's GDS in place            r17 (ECO)
+``methone_rre.lef``                    abstract, M1 to M9 blocked over the whole die           r17 (ECO)
+``methone_rre_ss.lib`` (tt, ff)        timing view of each corner, from the extracted layout   r17 (ECO)
+``methone_rre.v``                      final netlist, slices and sensor as instances           r17 (ECO)
+``methone_rre.spef``                   extracted parasitics of the top                         r17 (ECO)
+``methone_rre_func.sdc`` (shift)       constraints of each mode for any timer                  r17 (ECO)
 ``methone_rre.sdc``                    the project's constraints (see Constraints)
-``rre_slice.*``                        the same set for the slice, abstract blocking M1 to M6  r13, layout
-                                                                                               of r12
+``rre_slice.*``                        the same set for the slice, abstract blocking M1 to M6  r17
 ``droop_temp_sensor.lef``              the sensor's abstract                                   committed
 ``droop_temp_sensor_ss.lib`` (tt, ff)  the sensor's views, the same times at every corner      committed
 ``droop_temp_sensor.sv``               behavioral model, which reads the testbench's           committed
@@ -91,14 +88,13 @@ shapes lie at x = 155.288 um, y = 184.888 to 192.888 um and 216.888 to
 
 The static drop is shared between the levels, so that ``VDD`` and ``VSS`` stay
 within 3% at the slice's cells. ``VDD_SENSOR`` is carried by the top alone.
-The sign-off command measured these drops in run r13, with the slice's
-figures equal to those of run r12.
+The sign-off command measured these drops in run r17.
 
 ==============  ==========  =======================
 Net             Slice (1%)  Top (2%)
 ==============  ==========  =======================
-``VDD``         0.35%       0.67%, at ``u_slice_7``
-``VSS``         0.40%       0.67%, at ``u_slice_7``
+``VDD``         0.26%       0.67%, at ``u_slice_7``
+``VSS``         0.27%       0.67%, at ``u_slice_7``
 ``VDD_SENSOR``              0.38%, at ``u_sensor``
 ==============  ==========  =======================
 
@@ -106,10 +102,10 @@ Clocks and modes
 ----------------
 
 ============  ==============================  =========  ===============================
-Clock         ``func``                        ``shift``  Mean arrival SS / TT / FF (r13)
+Clock         ``func``                        ``shift``  Mean arrival SS / TT / FF (r17)
 ============  ==============================  =========  ===============================
-``clk``       1,111 ps (900 MHz)              10 ns      610.8 / 460.9 / 374.9 ps
-``ring_clk``  10 ns, asynchronous to ``clk``  10 ns      274.4 / 206.3 / 167.1 ps
+``clk``       1,111 ps (900 MHz)              10 ns      560.2 / 421.7 / 341.8 ps
+``ring_clk``  10 ns, asynchronous to ``clk``  10 ns      281.2 / 213.5 / 174.1 ps
 ============  ==============================  =========  ===============================
 
 The constraints hold ``scan_en`` and ``scan_mode`` at 0 in ``func`` and at 1
@@ -118,8 +114,8 @@ derates are 5% early and late, and 10% on the SRAMs, whose view is typical
 only, and on the sensor, whose views give the same times at every corner.
 Every path between the two clocks, from either reset, and from the sensor's
 droop alarm to its synchronizer is bounded by a 1 ns maximum delay without
-clock latency, and its hold check is left out. In run r13 the sign-off command
-measured a clock skew of 46.9 ps at the top, and a port skew of 30.7 ps
+clock latency, and its hold check is left out. In run r17 the sign-off command
+measured a clock skew of 28.8 ps at the top, and a port skew of 15.8 ps
 against its limit of 55.6 ps.
 
 Constraints
@@ -127,7 +123,7 @@ Constraints
 
 The project's SDC files source the sign-off command's helper and take their
 mode from a variable, so another timer cannot read them. For each level and
-mode we read the final database of run r13 with its extracted parasitics at
+mode we read the final database of run r17 with its extracted parasitics at
 SS, TT and FF, set the mode, sourced the project's SDC in a session of its
 own, and wrote the constraints as the timer held them. Each port delay names
 one register's clock pin as its reference (``-reference_pin``), the one
@@ -146,11 +142,11 @@ register again at each corner.
   (plan, section Clocks, resets and modes).
 
 We compared the files with the constraints as the sign-off command read them
-at SS in run r13. Apart from the repeated derates, they differ only in the
-reference registers, the time unit and the library named for the driving
-cell. Each file is then read back in a fresh session on its level's final
+at SS in run r13, and did not repeat the comparison for run r17. Apart from
+the repeated derates, they differed only in the reference registers, the
+time unit and the library named for the driving cell. Each file is then read back in a fresh session on its level's final
 netlist, and the rule fails on a path under ``/opt``, on a session that stops
-or on any object that the netlist lacks. All four files passed. Any SDC in a
+or on any object that the netlist lacks. All four files of run r17 passed. Any SDC in a
 level's views folder can be checked the same way, as in ``make
 build/methone_rre/views/NAME.checked``. A copy of the top's ``func`` file
 with one port misspelled failed there.
@@ -205,9 +201,9 @@ insertion, and each clock-to-output arc raised to the late insertion plus
 build/methone_rre/budget/rre_slice_ss_budget.lib`` writes it with a period of
 1,111 ps, a top share of 0.6 and derates of 0.95 and 1.05. The budget view is
 not in the hand-off, because the hand-off's views, flat timing and sign-off
-all use the slice's own views. In run r13 flat timing left the top's side of
-every boundary path at least 125.3 ps within its 667 ps, and the slice's side
-at least 78.7 ps within its 444 ps.
+all use the slice's own views. In run r17 flat timing left the top's side of
+every boundary path at least 41.3 ps within its 667 ps, and the slice's side
+at least 81.2 ps within its 444 ps.
 
 Scan
 ----
@@ -216,12 +212,12 @@ With ``scan_mode`` and ``scan_en`` at 1, every chain shifts one bit per clock
 from ``scan_in[k]`` to ``scan_out[k]``. ASAP7's scan flop has only an inverted
 output, so a chain of odd length inverts. Synchronizer flops are outside
 every chain. Lengths and inversions are those that the project's scan shift
-check found on the routed top (run r13).
+check found on the routed top (run r17).
 
 ==================================  =========  ============  ==========  =======
 Chains                              Logic      Clock         Flops each  Inverts
 ==================================  =========  ============  ==========  =======
-0 to 15 (slice k owns 2k and 2k+1)  slices     ``clk``       1,423       yes
+0 to 15 (slice k owns 2k and 2k+1)  slices     ``clk``       1,429       yes
 16 and 17                           top core   ``clk``       3,825       yes
 18                                  top core   ``clk``       3,826       no
 19                                  ring side  ``ring_clk``  61          yes
@@ -230,14 +226,15 @@ Chains                              Logic      Clock         Flops each  Inverts
 Sign-off
 --------
 
-The sign-off command (version 1.6d) passed 29 checks at the slice, 32 at
-the top and 33 at the ECO's edit of the top in run r16, a clean rebuild that
-gave the layouts of run r13 again. Setup slack at SS was +35.5 ps at the
-slice and +63.2 ps at the top, with or without the ECO, and hold slack at FF
-+7.4 ps and +8.6 ps. The top's run times the slices and the sensor by their
+The sign-off command (version 1.6d) passed 28 checks at the slice, 31 at
+the top and 32 at the ECO's edit of the top in run r17, a rebuild from the
+RTL, with the record check not applicable because those runs wrote the
+figures. Setup slack at SS was +33.2 ps at the slice, +7.8 ps at the top
+and +7.8 ps with the ECO's edit, and hold slack at FF +8.6 ps, +5.8 ps and
++5.8 ps. The top's run times the slices and the sensor by their
 Liberty views. Flat timing across both levels is the project's own check
-(setup +59.23 ps at SS and hold +7.43 ps at FF, and +59.22 ps and +7.43 ps
-with the ECO's edit, run r16). The reports note what the checks left out.
+(setup +3.81 ps at SS and hold +7.33 ps at FF, with or without the ECO's
+edit, run r17). The reports note what the checks left out.
 
 ======================  ========================================================================
 Check                   What the reports say
@@ -248,12 +245,12 @@ frozen                  not applicable at the slice and the frozen top; passed a
                         M9 untouched)
 faults                  passed, each of the project's checks caught its planted bad input
 rebuilt, levels, goals  not applicable at the slice, passed at the top
-record                  passed at both levels, and at the ECO's edit once a whole run had
-                        recorded its figures
+record                  not applicable in run r17, whose whole runs wrote the figures; the
+                        clean-clone run that compares against them (r18) had not finished
 DRC                     the SRAMs (slice) and the sensor (top) taken as their LEF pins. The
                         deck ran on 36 of 110 windows of the slice and 271 of 1,352 of the
-                        top. Markers of rules that stock blocks also break (12,406 and
-                        235,764) were not judged
+                        top. Markers of rules that stock blocks also break (12,426 and
+                        234,946) were not judged
 LVS                     ASAP7 has no LVS deck, so metal and vias were traced to the cells'
                         pins and no device was extracted. The top's slices were traced to
                         their pins and not checked inside
@@ -273,7 +270,7 @@ Estimates
 Power and IR drop rest on abstract models of the SRAMs and the sensor, whose
 power is only what their Liberty views and the specification's figures give
 (3 mW per ``fakeram_256x64``, 5 mW per ``fakeram_256x128``, 0.5 mW for the
-sensor). At TT on the bench workload the top draws 173.5 mW (run r13). Of
-this, 163.8 mW are the eight slices, each counted at the 20.41 mW of its own
-run, and the sensor. Each slice's 20.41 mW include 18.7 mW for its three
+sensor). At TT on the bench workload the top draws 173.7 mW (run r17). Of
+this, 163.9 mW are the eight slices, each counted at the 20.42 mW of its own
+run, and the sensor. Each slice's 20.42 mW include 18.7 mW for its three
 SRAMs.

@@ -147,13 +147,15 @@ from the top issue register onward.
      - 8 or 9
 
 The latency run of the testbench measures at most 9 edges
-(bench_first_inval_cycles, run r13). This leaves three edges for stages that
+(bench_first_inval_cycles, run r17). This leaves three edges for stages that
 layout may still need.
 
 The link and hub paths have the same length from the top issue register to
 the slice queue, so that arrival order in the slice follows acceptance order.
-The figure is for an uncontended write. Waiting in a collapse for earlier
-responses, queueing and grants in flight do not count against it.
+The figure is for an uncontended write. Waiting in a collapse for an earlier
+REPLICA, REPLICA_GRANT or WRITE_DONE, queueing and grants in flight do not
+count against it. An earlier READ_HOME or ERROR of the slice is not waited
+for, and the latency run measures at most 10 edges behind one (run r17).
 
 The droop alarm passes through a two-flop synchronizer and one register that
 drives both ``link_req*_ready`` low. No request is therefore accepted later
@@ -381,12 +383,13 @@ pending-write entries, against the planned 24,000. The table costs about 210
 cells per entry, and 12 is the largest accepted setting. The slice therefore
 stays two thirds below the planned figure with nothing padded or cut. The
 top-level logic came to 27,724 cells against 16,000, mostly in the response
-queues and the open-collapse table. In run r13 the top netlist has 27,730
-synthesized cells, of which 27,571 are logic (excluding buffers and ties, as
+queues and the open-collapse table. In run r17 the top netlist has 27,690
+synthesized cells, of which 27,531 are logic (excluding buffers and ties, as
 the sign-off command counts them), 72% over the planned figure. The
-corresponding figures for the slice netlist are 8,129 and 8,126. As placed,
-the engine has 138,651 cells (eight slices of 11,639 and 45,539 in the top)
-against the estimate of about 208,000 in the requirements.
+corresponding figures for the slice netlist, with the collapse hold's 12
+flops, are 8,225 and 8,222. As placed, the engine has 143,368 cells (eight
+slices of 11,738 and 49,464 in the top) against the estimate of about
+208,000 in the requirements.
 
 Known weaknesses
 ----------------
@@ -404,7 +407,8 @@ Known weaknesses
   threads, at which two builds from one netlist gave the same DEF at each
   stage (run r12). A build with a different count gives a different layout.
 - Four mutants survive the testbench, three in the mutation sample of the
-  slice and one in that of the top (run r15, whose record lists them). From
+  slice and one in that of the top (run r15, whose record lists them, and
+  again in run r17). From
   reading the RTL we found no way for any of them to change an output, and we
   therefore have no test that could catch them. None of the four was proved
   equivalent, and they remain survivors:
@@ -425,6 +429,22 @@ Known weaknesses
     whenever an entry enters collapse, and it is read only for a release. The
     equivalence attempt of the sign-off command did not decide it within its
     time limit.
+- The top's setup margin at SS is 7.8 ps by its own views and 3.81 ps in
+  flat timing (run r17), against 63.2 ps and 59.23 ps in run r16, with the
+  same top RTL. Synthesis read the slice's new timing views and gave another
+  netlist for the ingress's slot select, and timing repair in the layout
+  added about 4,500 buffers. The worst path runs from a slot-select register
+  of the ingress through 20 logic levels and a fan-out of 100 to a request
+  register for a slice. A small change at either level can therefore move
+  the top's margin by tens of picoseconds.
+- The testbench's order check on invalidations sees only the response
+  offered at each port that was visible by the write's acceptance edge. A
+  response queued behind it, a grant behind a held READ_HOME or ERROR, and
+  a response issued between the write's acceptance and the collapse
+  decision are judged only by the reference model's narrower check on
+  reads of the same page. The latency run draws the unknown opcode of each
+  ERROR case at random, so one seed does not cover all twelve, and its
+  check that the ERROR completes exactly once was not seen to fail.
 - The protocol models were written after the first RTL of the slice
   pipeline and the ordering unit, not before it. Their findings went into
   the specification and the RTL ahead of the freeze (Protocol models).

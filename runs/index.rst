@@ -178,3 +178,14 @@ hold at FF unless noted. Each run has a record beside this file.
      - 1 track on 1 edge (global route, top)
      - 0
      - 45,552 cells (top with the ECO), 11,639 (slice)
+   * - r17
+     - cd1871a
+     - both, flat, ECO
+     - GDS, whole sign-off at both levels and of the ECO's edit with
+       ``--record``, PASS
+     - +33.2 ps (slice), +7.8 ps (top, and with the ECO), +3.81 ps (flat)
+     - 0
+     - +8.6 ps (slice), +5.8 ps (top, and with the ECO), +7.33 ps (flat)
+     -
+     - 0
+     - 49,478 cells (top with the ECO), 11,738 (slice)
