@@ -245,8 +245,8 @@ frozen                  not applicable at the slice and the frozen top; passed a
                         M9 untouched)
 faults                  passed, each of the project's checks caught its planted bad input
 rebuilt, levels, goals  not applicable at the slice, passed at the top
-record                  not applicable in run r17, whose whole runs wrote the figures; the
-                        clean-clone run that compares against them (r18) had not finished
+record                  passed at both levels in the clean-clone run r18; not yet compared at
+                        the ECO's edit, whose run in r18 had not finished
 DRC                     the SRAMs (slice) and the sensor (top) taken as their LEF pins. The
                         deck ran on 36 of 110 windows of the slice and 271 of 1,352 of the
                         top. Markers of rules that stock blocks also break (12,426 and

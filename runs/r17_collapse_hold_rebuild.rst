@@ -156,9 +156,18 @@ committed as 322d6a1.
 ``.ci/run`` from a fresh clone of commit 79fc145 with an empty HOME passed
 (12 passed, 0 failed, in 745 s, beside the ECO's run).
 
-Not done in this run: a clean-clone ``make signoff`` comparing against the
-new figures was started from 322d6a1 (run r18) and had not finished when
-this record was written, so the record check has not yet passed on these
-figures. The integration note's comparison of the hand-off SDC with the
+Run r18, a clean-clone ``make signoff`` of commit 322d6a1 with an empty
+build folder, had reached the ECO's sign-off when this record was written.
+Its final DEFs of both levels are byte for byte those of run r17, flat
+timing gave the same +3.81 ps and +7.33 ps, and the whole runs compared
+against the new figures::
+
+   PASS slice_signoff (448 s)
+   SIGNOFF PASS rre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, goals
+   PASS top_signoff (3106 s)
+   SIGNOFF PASS methone_rre: 32 passed; not applicable: frozen, antenna
+
+The ECO's whole run in r18 had not finished, so at the ECO's edit the record
+check has not yet compared its figures. The integration note's comparison of the hand-off SDC with the
 sign-off command's constraints was not repeated. ``make views`` and ``make
 handoff-sdc`` ran on the rebuilt layouts, and all four SDC files read back.
