@@ -141,10 +141,12 @@ register again at each corner.
   no path starts there, because the sensor's view has no arc on the alarm
   (plan, section Clocks, resets and modes).
 
-We compared the files with the constraints as the sign-off command read them
-at SS in run r13, and did not repeat the comparison for run r17. Apart from
-the repeated derates, they differed only in the reference registers, the
-time unit and the library named for the driving cell. Each file is then read back in a fresh session on its level's final
+We compared the files of run r17 with the constraints as the sign-off command
+read them at SS (the ECO's edit for the top, the slice's whole run for the
+slice), line by line after scaling its nanoseconds to picoseconds. In all four
+files every line matched except for the reference registers, the library
+named for the driving cell and the repeated derates (4 extra lines at the
+top, 8 at the slice). Run r13 gave the same result. Each file is then read back in a fresh session on its level's final
 netlist, and the rule fails on a path under ``/opt``, on a session that stops
 or on any object that the netlist lacks. All four files of run r17 passed. Any SDC in a
 level's views folder can be checked the same way, as in ``make
@@ -245,8 +247,8 @@ frozen                  not applicable at the slice and the frozen top; passed a
                         M9 untouched)
 faults                  passed, each of the project's checks caught its planted bad input
 rebuilt, levels, goals  not applicable at the slice, passed at the top
-record                  passed at both levels in the clean-clone run r18; not yet compared at
-                        the ECO's edit, whose run in r18 had not finished
+record                  passed at both levels and at the ECO's edit in the clean-clone run
+                        r18 (19 of 19 items at the ECO's edit)
 DRC                     the SRAMs (slice) and the sensor (top) taken as their LEF pins. The
                         deck ran on 36 of 110 windows of the slice and 271 of 1,352 of the
                         top. Markers of rules that stock blocks also break (12,426 and

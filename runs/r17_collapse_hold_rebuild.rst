@@ -167,7 +167,15 @@ against the new figures::
    PASS top_signoff (3106 s)
    SIGNOFF PASS methone_rre: 32 passed; not applicable: frozen, antenna
 
-The ECO's whole run in r18 had not finished, so at the ECO's edit the record
-check has not yet compared its figures. The integration note's comparison of the hand-off SDC with the
-sign-off command's constraints was not repeated. ``make views`` and ``make
-handoff-sdc`` ran on the rebuilt layouts, and all four SDC files read back.
+The machine stopped during the ECO's whole run of r18. We ran that step
+again alone in the same clone and build folder (3,310 s), and it passed with
+the record check comparing its figures::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS methone_rre_epoch_reload: 33 passed; not applicable: antenna
+
+``make views`` and ``make handoff-sdc`` ran on the rebuilt layouts of r17,
+and all four SDC files read back. Their comparison with the sign-off
+command's constraints at SS matched line by line apart from the reference
+registers, the driving cell's library and the repeated derates (integration
+note, section Constraints).
