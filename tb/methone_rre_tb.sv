@@ -1271,6 +1271,9 @@ module methone_rre_tb;
       longint worst_kind [2] = '{0, 0};
       longint worst_all = 0;
       string code_name [2] = '{"READ_HOME", "ERROR"};
+      logic [3:0] unknown_opcodes [12] = '{4'd0, 4'd5, 4'd6, 4'd7, 4'd8, 4'd9, 4'd10, 4'd11, 4'd12, 4'd13, 4'd14, 4'd15};
+      int opcode_cases [12] = '{default: 0};
+      string opcode_counts = "";
       $display("latency: first invalidation of a write accepted one edge after a READ_HOME or ERROR of another page of its slice, limit 12 edges");
       for (int kind = 0; kind < 2; kind++) begin
         for (int held = 0; held < 2; held++) begin
@@ -1308,8 +1311,12 @@ module methone_rre_tb;
                 longint answer_edge;
                 longint inv_at;
                 int waited = 0;
+                // The opcode index steps by four with held, so that every port and source pairing meets
+                // all twelve unknown opcodes, and every held and port pairing meets each of them twice.
                 if (kind == 1) begin
-                  opcode = (rnd(2) == 0) ? 4'd0 : 4'(5 + rnd(11));
+                  int opcode_index = (s + 8 * source + 4 * held) % 12;
+                  opcode = unknown_opcodes[opcode_index];
+                  opcode_cases[opcode_index]++;
                   code = RSP_ERROR;
                 end
                 clear_logs();
@@ -1387,6 +1394,13 @@ module methone_rre_tb;
       $display("latency: worst first invalidation behind a READ_HOME %0d edges, behind an ERROR %0d edges", worst_kind[0],
                worst_kind[1]);
       $display("FIGURE first_inval_after_read_cycles %0d", worst_all);
+
+      // Cases of each unknown opcode
+      foreach (unknown_opcodes[i]) opcode_counts = {opcode_counts, $sformatf(" %0d:%0d", unknown_opcodes[i], opcode_cases[i])};
+      $display("latency: ERROR cases by unknown opcode%s", opcode_counts);
+      foreach (unknown_opcodes[i]) begin
+        if (opcode_cases[i] == 0) fail($sformatf("latency: unknown opcode %0d had no ERROR case", unknown_opcodes[i]));
+      end
       if (worst_kind[0] > 12) fail($sformatf("latency: first invalidation behind a READ_HOME after %0d edges, limit 12", worst_kind[0]));
       if (worst_kind[1] > 12) fail($sformatf("latency: first invalidation behind an ERROR after %0d edges, limit 12", worst_kind[1]));
       reg_write(REG_THRESHOLD, 16'd1);
