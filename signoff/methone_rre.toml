@@ -180,6 +180,12 @@ says = "unknown control outputs"
 patch = "tests/cases/epoch_late_advance.patch"
 fails = "bench"
 
+# Latency bench on an ERROR answered twice
+[[fault]]
+patch = "tests/cases/error_twice.patch"
+command = "make sim-verilator BENCH_RUNS=latency NPROC=1"
+says = "completed 2 times, expected once"
+
 [[fault]]
 patch = "tests/cases/short_clock_period.patch"
 command = "make flat-timing-slow AS_BUILT=1 PNR_THREADS=1"
