@@ -442,9 +442,11 @@ Known weaknesses
   response queued behind it, a grant behind a held READ_HOME or ERROR, and
   a response issued between the write's acceptance and the collapse
   decision are judged only by the reference model's narrower check on
-  reads of the same page. The latency run draws the unknown opcode of each
-  ERROR case at random, so one seed does not cover all twelve, and its
-  check that the ERROR completes exactly once was not seen to fail.
+  reads of the same page. The latency run takes each of the twelve unknown
+  opcodes in 8 of its 96 ERROR cases, in every run and with every seed,
+  and fails if one of them has none. Its check that the ERROR completes
+  exactly once fails on the fault error_twice of the sign-off command's
+  fault check, which sends every ERROR twice.
 - The protocol models were written after the first RTL of the slice
   pipeline and the ordering unit, not before it. Their findings went into
   the specification and the RTL ahead of the freeze (Protocol models).
