@@ -189,3 +189,25 @@ hold at FF unless noted. Each run has a record beside this file.
      -
      - 0
      - 49,478 cells (top with the ECO), 11,738 (slice)
+   * - r18
+     - 322d6a1
+     - both, flat, ECO, clean clone
+     - GDS, whole sign-off at both levels and of the ECO's edit with the
+       record compared, PASS (record in the r17 file)
+     - as r17 (same DEFs)
+     - 0
+     - as r17
+     -
+     - 0
+     - as r17
+   * - r19
+     - 7d38499
+     - top, ECO (layouts of r17)
+     - whole sign-off after the bench's ERROR cases and the fault
+       error_twice, PASS
+     - +7.8 ps (top)
+     - 0
+     - +5.8 ps (top)
+     -
+     - 0
+     - as r17
