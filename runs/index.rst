@@ -202,12 +202,12 @@ hold at FF unless noted. Each run has a record beside this file.
      - as r17
    * - r19
      - 7d38499
-     - top, ECO (layouts of r17)
-     - whole sign-off after the bench's ERROR cases and the fault
-       error_twice, PASS
-     - +7.8 ps (top)
+     - both, ECO (layouts of r17)
+     - whole sign-off at both levels and of the ECO's edit after the
+       bench's ERROR cases and the fault error_twice, PASS
+     - +33.2 ps (slice), +7.8 ps (top, and with the ECO)
      - 0
-     - +5.8 ps (top)
+     - +8.6 ps (slice), +5.8 ps (top, and with the ECO)
      -
      - 0
      - as r17

@@ -61,7 +61,12 @@ weaknesses).
 ``.ci/run`` from a fresh clone of commit 7d38499 with an empty HOME passed
 (12 passed, 0 failed, in 721 s, beside the whole run).
 
-The slice's configuration runs the same bench on ``u_slice_0``. The CI run
-above passed its bench, coverage and mutation checks with the new test. The
-whole runs of the ECO's edit and of the slice with the new bench had not
-finished when this record was written.
+The ECO's edit (2,890 s, commit 7d38499) and the slice, whose configuration
+runs the same bench on ``u_slice_0`` (291 s, commit 3f053d3, which changes
+only documents), then passed whole runs with the new bench, each with the
+record check comparing its figures::
+
+   SIGNOFF PASS methone_rre_epoch_reload: 33 passed; not applicable: antenna
+   SIGNOFF PASS rre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, goals
+
+The slice's sample left the same three survivors as in run r17.
