@@ -1,6 +1,13 @@
 BUILD ?= build
 NPROC ?= 4
 
+# MACHINE PATHS
+# The machine's environment sets these; a runner that starts with an empty environment gets the
+# same places.
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export PYTHON_EXE ?= /opt/eda/bin/python3
+
 .PHONY: all help
 all: views
 

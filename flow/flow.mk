@@ -39,7 +39,6 @@ $(eval $(call slice_stage,final,$(SLICE_BUILD)/route/route.odb,))
 
 # GDS
 # The PDK has no layout of the SRAMs, so they stay empty cells.
-PYTHON_EXE ?= python3
 SLICE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
