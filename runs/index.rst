@@ -211,3 +211,14 @@ hold at FF unless noted. Each run has a record beside this file.
      -
      - 0
      - as r17
+   * - r20
+     - 47aaf49
+     - both, ECO
+     - clean-clone ``make signoff`` on a replaced machine, every level
+       rebuilt from the RTL, whole sign-off of each, PASS
+     - +33.2 ps (slice), +7.8 ps (top, and with the ECO)
+     - 0
+     - +8.6 ps (slice), +5.8 ps (top, and with the ECO)
+     -
+     - 0
+     - as r17
