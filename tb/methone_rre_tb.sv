@@ -575,13 +575,17 @@ module methone_rre_tb;
   endfunction
 
   // An invalidation must not be offered while an older REPLICA, REPLICA_GRANT or WRITE_DONE of its
-  // slice is still waiting. An older READ_HOME or ERROR may be overtaken.
+  // slice is still waiting. An older READ_HOME or ERROR may be overtaken. A response that first
+  // shows at this edge is visible since this edge: visible_since is brought up to date only after
+  // the checks of the edge.
   function automatic void check_grant_order();
     logic [31:0] page = link_inv_data[31:0];
     longint accepted = model.head_accepted(page);
+    longint since;
     if (accepted < 0) return;
     for (int k = 0; k < 2; k++) begin
-      if (snk_valid_now[k] === 1'b1 && snk_data_now[k][34:32] == page[2:0] && visible_since[k] <= accepted &&
+      since = (!prev_valid[k] || prev_ready[k]) ? cycle : visible_since[k];
+      if (snk_valid_now[k] === 1'b1 && snk_data_now[k][34:32] == page[2:0] && since <= accepted &&
           snk_data_now[k][3:0] inside {RSP_REPLICA, RSP_REPLICA_GRANT, RSP_WRITE_DONE}) begin
         fail($sformatf("link_inv: page %h peer %0d offered while link_rsp%0d still holds %h, offered before the write",
                        page, link_inv_data[41:39], k, snk_data_now[k]));
