@@ -2171,7 +2171,8 @@ module methone_rre_tb;
 
       $display("collapse_release: a full directory set refuses grants until a collapse frees a way");
       sinks(READY_RANDOM, 75);
-      set_pages[0] = fresh_page();
+      // The answers below assume a set that no earlier step used.
+      set_pages[0] = page_in_empty_set(rnd(8));
       for (int i = 1; i < 5; i++) set_pages[i] = fresh_in_set(set_pages[0]);
       for (int i = 0; i < 4; i++) make_shared(set_pages[i], 8'h01);
       send_read(LINK0, 3'd0, set_pages[4], RSP_READ_HOME);
@@ -2188,7 +2189,7 @@ module methone_rre_tb;
 
       $display("collapse_release: read-count filter replacement and threshold");
       configure(3, 0);
-      set_pages[0] = fresh_page();
+      set_pages[0] = page_in_empty_set(rnd(8));
       for (int i = 1; i < 5; i++) set_pages[i] = fresh_in_set(set_pages[0]);
       for (int round = 0; round < 2; round++) begin
         for (int i = 0; i < 4; i++) begin
