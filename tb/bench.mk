@@ -63,3 +63,16 @@ sim-lint: $(BENCH_BUILD)/bench.f
 	$(BENCH_VERILATOR) --lint-only --timing $(BENCH_VERILATOR_TIMESCALE) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module methone_rre_tb $(BENCH_FILES)
 	$(SIM_BENCH) -f $(BENCH_BUILD)/bench.f --top methone_rre_tb --lint-only
+
+# SEED SWEEP
+# Each test of the bench with more seeds than its runs above use: seeds 1 to SWEEP_SEEDS, and
+# the random test with seeds 1 to SWEEP_RANDOM_SEEDS, in Verilator, NPROC runs at a time.
+# Outside CI, since it takes several minutes.
+SWEEP_SEEDS ?= 40
+SWEEP_RANDOM_SEEDS ?= 300
+SWEEP_BENCH ?= $(BENCH_BUILD)/verilator/methone_rre_tb
+
+.PHONY: sim-sweep
+sim-sweep: $(SWEEP_BENCH)
+	@scripts/bench_sweep.sh $(SWEEP_BENCH) $(BENCH_BUILD)/sweep $(NPROC) $(SWEEP_SEEDS) $(SWEEP_RANDOM_SEEDS) \
+	  $(sort $(foreach run,$(BENCH_RUNS),$(firstword $(subst :, ,$(run)))))
