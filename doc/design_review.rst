@@ -149,7 +149,8 @@ Second round
      - A collapse waits for every response (REPLICA, REPLICA_GRANT,
        WRITE_DONE) that its slice issued before the collapse decision.
        Later responses are not waited for.
-     - bench ``collapse_release``, messages model
+     - bench ``collapse_release``, the order check on invalidations in every
+       bench run (corrected in run r21), messages model
    * - S2
      - The plan turned the SRAMs by 90 degrees, which a FinFET process
        forbids. Upright, the 84 um directory SRAM does not fit a 50 um strip.

@@ -429,6 +429,19 @@ Known weaknesses
     whenever an entry enters collapse, and it is read only for a release. The
     equivalence attempt of the sign-off command did not decide it within its
     time limit.
+
+  A differential simulation (``make mutant-diff``, run r21) rebuilt each of
+  the four by a text change in all eight slices, ran the bench's twelve runs
+  and 16 more random seeds, and compared every output of every slice at every
+  edge with the unchanged RTL. All four left every output equal, in about
+  617,000 edges for each mutant, while a mutant that the bench catches and one
+  whose collapse ignores its hold both differed. This covers those runs only
+  and proves nothing about other stimulus. The simulation leaves out the RTL's
+  own checks, as the mutated netlists of the sign-off command's samples do.
+  With them in place, the age-sweep mutant stops every run on the RTL check
+  ``bypass_matches_write_back``, so the RTL checks would catch it in a bench
+  run of the RTL; the command's samples run the bench on a netlist without
+  them.
 - The top's setup margin at SS is 7.8 ps by its own views and 3.81 ps in
   flat timing (run r17), against 63.2 ps and 59.23 ps in run r16, with the
   same top RTL. Synthesis read the slice's new timing views and gave another
@@ -438,7 +451,11 @@ Known weaknesses
   register for a slice. A small change at either level can therefore move
   the top's margin by tens of picoseconds.
 - The testbench's order check on invalidations sees only the response
-  offered at each port that was visible by the write's acceptance edge. A
+  offered at each port that was visible by the write's acceptance edge.
+  Until run r21 it took a response that first showed at the invalidation's
+  own edge as visible since the previous response's edge, and it failed 4 of
+  300 random seeds on WRITE_DONE responses that the slice issued two edges
+  after the collapse decision, which the interface allows. A
   response queued behind it, a grant behind a held READ_HOME or ERROR, and
   a response issued between the write's acceptance and the collapse
   decision are judged only by the reference model's narrower check on
@@ -447,6 +464,13 @@ Known weaknesses
   and fails if one of them has none. Its check that the ERROR completes
   exactly once fails on the fault error_twice of the sign-off command's
   fault check, which sends every ERROR twice.
+- The bench's twelve runs, which CI and the sign-off command run, use fixed
+  seeds. A sweep over more seeds (``make sim-sweep``, run r21) found two
+  faults of the bench, not of the design: the order check above, and two
+  steps of ``collapse_release`` that expected the answers of an unused set
+  but drew a random one, which failed 11 of its seeds 1 to 40 while the
+  reference model agreed with the design. Both are fixed. The sweep runs
+  outside CI and ``make signoff``.
 - The protocol models were written after the first RTL of the slice
   pipeline and the ordering unit, not before it. Their findings went into
   the specification and the RTL ahead of the freeze (Protocol models).

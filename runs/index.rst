@@ -222,3 +222,14 @@ hold at FF unless noted. Each run has a record beside this file.
      -
      - 0
      - as r17
+   * - r21
+     - 0aa4695
+     - bench, both, ECO
+     - seed sweep and mutant differences; clean-clone ``make signoff`` with
+       the two bench fixes, whole sign-off of each level, PASS
+     - +33.2 ps (slice), +7.8 ps (top, and with the ECO)
+     - 0
+     - +8.6 ps (slice), +5.8 ps (top, and with the ECO)
+     -
+     - 0
+     - as r17
