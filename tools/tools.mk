@@ -2,7 +2,11 @@
 
 # SIMULATION
 SIM ?= poppy
-SIM_BENCH = $(SIM) sim --timescale 1ns/1ps --build-threads $(NPROC) --cache $(BUILD)/tb/simulator_cache
+SIM_RUN = $(SIM) sim --timescale 1ns/1ps --build-threads $(NPROC)
+SIM_BENCH = $(SIM_RUN) --cache $(BUILD)/tb/simulator_cache
+# A run's own cache folder follows SIM_CACHE, and a macro definition follows SIM_DEFINE.
+SIM_CACHE = --cache
+SIM_DEFINE = +define+
 BENCH_VERILATOR ?= verilator
 BENCH_VERILATOR_TIMESCALE = --timescale 1ns/1ps
 BENCH_VERILATOR_FLAGS = --binary --timing $(BENCH_VERILATOR_TIMESCALE) -Wno-fatal -Wno-lint -Wno-style \
