@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
-# Usage: bench_sweep.sh BENCH OUT JOBS SEEDS RANDOM_SEEDS TEST...
-# Runs every TEST of the bench BENCH with seeds 1 to SEEDS, and the test 'random' with seeds 1 to
-# RANDOM_SEEDS, JOBS at a time, each with its log in OUT. A run passes only when its log ends in
-# BENCH PASS and holds no BENCH FAIL; a missing bench, log or verdict fails.
+# Usage: SWEEP_COMMAND="SIMULATOR ..." bench_sweep.sh OUT JOBS SEEDS RANDOM_SEEDS TEST...
+# Runs every TEST of the bench with seeds 1 to SEEDS, and the test 'random' with seeds 1 to
+# RANDOM_SEEDS, JOBS at a time, each with its log in OUT. SWEEP_COMMAND runs the bench and takes
+# plusargs after it. The first run goes alone, so that the others find the simulator's build
+# made. A run passes only when its log ends in BENCH PASS and holds no BENCH FAIL; a missing
+# command, log or verdict fails.
 set -u
-bench=$1 out=$2 jobs=$3 seeds=$4 random_seeds=$5
-shift 5
-[ -x "$bench" ] || { echo "SWEEP FAIL no bench at $bench"; exit 1; }
+out=$1 jobs=$2 seeds=$3 random_seeds=$4
+shift 4
+[ -n "${SWEEP_COMMAND:-}" ] || { echo "SWEEP FAIL no SWEEP_COMMAND"; exit 1; }
 rm -rf "$out"
 mkdir -p "$out"
 start=$(date +%s)
@@ -17,17 +19,19 @@ start=$(date +%s)
   done
   for seed in $(seq 1 "$random_seeds"); do echo "random $seed"; done
 } > "$out/runs.txt"
-export SWEEP_BENCH=$bench SWEEP_OUT=$out
+export SWEEP_COMMAND SWEEP_OUT=$out
 # shellcheck disable=SC2016
-xargs -P "$jobs" -n 2 sh -c '
+one_run='
   log="$SWEEP_OUT/$0_$1.log"
-  "$SWEEP_BENCH" +verilator+quiet +test="$0" +seed="$1" +period_ns=1.111 > "$log" 2>&1
+  $SWEEP_COMMAND +test="$0" +seed="$1" +period_ns=1.111 > "$log" 2>&1
   last=$(grep -v "^- " "$log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     echo "PASS $0 $1"
   else
-    echo "FAIL $0 $1 $(grep -m 1 "BENCH FAIL\|Error" "$log" | cut -c 1-160)"
-  fi' < "$out/runs.txt" > "$out/verdicts.txt" 2>&1
+    echo "FAIL $0 $1 $(grep -m 1 "BENCH FAIL\|Error\|rror:" "$log" | cut -c 1-160)"
+  fi'
+head -n 1 "$out/runs.txt" | xargs -n 2 sh -c "$one_run" > "$out/verdicts.txt" 2>&1
+tail -n +2 "$out/runs.txt" | xargs -P "$jobs" -n 2 sh -c "$one_run" >> "$out/verdicts.txt" 2>&1
 runs=$(wc -l < "$out/runs.txt")
 passed=$(grep -c '^PASS ' "$out/verdicts.txt")
 sort -k2,2 -k3,3n "$out/verdicts.txt" | grep -v '^PASS ' | head -n 20

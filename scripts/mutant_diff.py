@@ -1,15 +1,17 @@
 #!/usr/bin/env python3
 """Differential simulation of mutants against the unchanged RTL.
 
-Each variant (the unchanged RTL, then each mutant of the list) is built with the bench and runs
-every bench run. A bound logger writes every change of each slice's outputs with its edge count.
-A mutant's logs are compared with the unchanged RTL's, run by run and slice by slice, and the
-first differing edge is reported. Each mutant in the list states what is expected of it
-('same' or 'differs'); the check fails where a mutant gives another result, where a change does
-not apply exactly once, where a build fails, or where a log or bench verdict is missing.
+Each variant (the unchanged RTL, then each mutant of the list) runs every bench run in the
+simulator. The simulator's command is a template in which {files} stands for the variant's file
+list and {cache} for its build folder; plusargs follow it.
+A bound logger writes every change of each slice's outputs with its edge count. A mutant's logs
+are compared with the unchanged RTL's, run by run and slice by slice, and the first differing
+edge is reported. Each mutant in the list states what is expected of it ('same' or 'differs');
+the check fails where a mutant gives another result, where a change does not apply exactly once,
+where the unchanged RTL fails a run, or where a log is missing.
 
 Usage: mutant_diff.py --files LIST --logger SV --mutants JSON --runs "RUN ..." --out DIR
-       --compile "COMMAND ..." [--jobs N] [--only NAME,...]
+       --sim "COMMAND ..." [--jobs N] [--only NAME,...]
 """
 
 import argparse
@@ -54,10 +56,10 @@ def apply_changes(files, changes, src_dir):
     return new_files, None
 
 
-def run_bench(binary, run, log_dir):
+def run_bench(sim, run, log_dir):
     test, _, seed = run.partition(":")
-    args = [binary, "+verilator+quiet", f"+test={test}", "+period_ns=1.111",
-            f"+port_log={os.path.join(log_dir, run.replace(':', '_'))}"]
+    args = sim + [f"+test={test}", "+period_ns=1.111",
+                  f"+port_log={os.path.join(log_dir, run.replace(':', '_'))}"]
     if seed:
         args.append(f"+seed={seed}")
     log = os.path.join(log_dir, run.replace(":", "_") + ".log")
@@ -111,7 +113,7 @@ def main():
     parser.add_argument("--mutants", required=True)
     parser.add_argument("--runs", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--compile", required=True)
+    parser.add_argument("--sim", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", default="")
     args = parser.parse_args()
@@ -121,6 +123,8 @@ def main():
     for path in files + [args.logger]:
         if not os.path.exists(path):
             fail(f"missing file {path}")
+    if "{files}" not in args.sim or "{cache}" not in args.sim:
+        fail("the simulator's command must hold {files} and {cache}")
     with open(args.mutants, encoding="utf-8") as handle:
         mutants = json.load(handle)["mutants"]
     if args.only:
@@ -150,20 +154,15 @@ def main():
             status = 1
             continue
         vfiles.insert(len(vfiles) - 1, args.logger)
-        command = shlex.split(args.compile) + ["--top-module", "methone_rre_tb", "-Mdir",
-                                               os.path.join(vdir, "obj"), "-o", "bench"] + vfiles
-        with open(os.path.join(vdir, "build.log"), "w", encoding="utf-8") as handle:
-            code = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
-                                  check=False).returncode
-        binary = os.path.join(vdir, "obj", "bench")
-        if code != 0 or not os.path.exists(binary):
-            print(f"FAIL {name}: the build failed, see {vdir}/build.log")
-            status = 1
-            if base_logs is None:
-                fail("the unchanged RTL did not build, so nothing can be compared")
-            continue
+        file_list = os.path.join(vdir, "files.f")
+        with open(file_list, "w", encoding="utf-8") as handle:
+            handle.write("\n".join(vfiles) + "\n")
+        sim = [word.replace("{files}", file_list).replace("{cache}", os.path.join(vdir, "cache"))
+               for word in shlex.split(args.sim)]
+        # The first run fills the simulator's cache, and the others then share it.
+        verdicts = dict([run_bench(sim, runs[0], logs)])
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            verdicts = dict(pool.map(lambda run: run_bench(binary, run, logs), runs))
+            verdicts.update(pool.map(lambda run: run_bench(sim, run, logs), runs[1:]))
         failed_runs = [run for run in runs if not verdicts[run][0]]
         first_fail = next((verdicts[run][1] for run in failed_runs if verdicts[run][1]), "")
         if base_logs is None:

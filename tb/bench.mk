@@ -66,13 +66,14 @@ sim-lint: $(BENCH_BUILD)/bench.f
 
 # SEED SWEEP
 # Each test of the bench with more seeds than its runs above use: seeds 1 to SWEEP_SEEDS, and
-# the random test with seeds 1 to SWEEP_RANDOM_SEEDS, in Verilator, NPROC runs at a time.
-# Outside CI, since it takes several minutes.
+# the random test with seeds 1 to SWEEP_RANDOM_SEEDS, NPROC runs at a time. SWEEP_FILES can name
+# another file list, such as an older bench's. Outside CI, since it takes several minutes.
 SWEEP_SEEDS ?= 40
 SWEEP_RANDOM_SEEDS ?= 300
-SWEEP_BENCH ?= $(BENCH_BUILD)/verilator/methone_rre_tb
+SWEEP_FILES ?= $(BENCH_BUILD)/bench.f
 
 .PHONY: sim-sweep
-sim-sweep: $(SWEEP_BENCH)
-	@scripts/bench_sweep.sh $(SWEEP_BENCH) $(BENCH_BUILD)/sweep $(NPROC) $(SWEEP_SEEDS) $(SWEEP_RANDOM_SEEDS) \
+sim-sweep: $(BENCH_BUILD)/bench.f
+	@SWEEP_COMMAND="$(SIM_RUN) $(SIM_CACHE) $(BENCH_BUILD)/sweep_cache -f $(SWEEP_FILES) --top methone_rre_tb" \
+	  scripts/bench_sweep.sh $(BENCH_BUILD)/sweep $(NPROC) $(SWEEP_SEEDS) $(SWEEP_RANDOM_SEEDS) \
 	  $(sort $(foreach run,$(BENCH_RUNS),$(firstword $(subst :, ,$(run)))))

@@ -164,10 +164,9 @@ flat-timing-slow flat-timing-fast: flat-timing-%: $(FLAT_SCRIPTS)
 # MUTANT DIFFERENCES
 # The bench's mutants that survive the sign-off command's samples, rebuilt by text changes and
 # simulated beside the unchanged RTL, with every slice output compared at every edge of every
-# bench run and 16 more random seeds. Two controls show that a caught mutant differs and that a comment does not. The RTL's
-# own checks are left out (SYNTHESIS defined), as they are from the mutated netlist of the
-# sign-off command's samples, so that only outputs judge. Outside CI, since it builds the bench
-# once for each variant.
+# bench run and 16 more random seeds. Three controls show that two caught mutants differ and that
+# a comment does not. The RTL's own checks are left out (SYNTHESIS defined), as they are from the
+# mutated netlists of the sign-off command's samples, so that only outputs judge. Outside CI.
 MUTANT_DIFF = $(VERIF)/mutant-diff
 MUTANT_DIFF_RUNS ?= $(BENCH_RUNS) $(foreach seed,2 3 4 5 6 8 9 10 11 12 13 14 15 16 17 18,random:$(seed))
 
@@ -178,7 +177,8 @@ mutant-diff: $(BENCH_BUILD)/bench.f $(BENCH_BUILD)/icg_model.sv
 	python3 scripts/mutant_diff.py --files $(BENCH_BUILD)/bench.f \
 	  --logger tests/mutant_diff/slice_port_log.sv --mutants $(or $(MUTANT_LIST),tests/mutant_diff/mutants.json) \
 	  --runs "$(MUTANT_DIFF_RUNS)" --out $(MUTANT_DIFF) --jobs $(NPROC) $(if $(MUTANTS),--only $(MUTANTS)) \
-	  --compile "$(BENCH_VERILATOR) $(BENCH_VERILATOR_FLAGS) +define+SYNTHESIS" > $(MUTANT_DIFF)/diff.txt 2>&1; status=$$?; \
+	  --sim "$(SIM_RUN) $(SIM_CACHE) {cache} -f {files} --top methone_rre_tb $(SIM_DEFINE)SYNTHESIS" \
+	  > $(MUTANT_DIFF)/diff.txt 2>&1; status=$$?; \
 	cat $(MUTANT_DIFF)/diff.txt; \
 	passed=$$(grep -c '^PASS' $(MUTANT_DIFF)/diff.txt); judged=$$(grep -c '^PASS\|^FAIL' $(MUTANT_DIFF)/diff.txt); \
 	$(VERIF_RESULT) mutant-diff $$status "$$passed of $$judged variants as expected, $$(( $$(date +%s) - start )) s"
