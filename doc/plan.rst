@@ -438,10 +438,10 @@ Known weaknesses
   whose collapse ignores its hold both differed. This covers those runs only
   and proves nothing about other stimulus. The simulation leaves out the RTL's
   own checks, as the mutated netlists of the sign-off command's samples do.
-  With them in place, the age-sweep mutant stops every run on the RTL check
-  ``bypass_matches_write_back``, so the RTL checks would catch it in a bench
-  run of the RTL; the command's samples run the bench on a netlist without
-  them.
+  With them in place, the age-sweep mutant fails the RTL check
+  ``bypass_matches_write_back`` in all twelve runs, so the RTL checks would
+  catch it in a bench run of the RTL; the command's samples run the bench on
+  a netlist without them.
 - The top's setup margin at SS is 7.8 ps by its own views and 3.81 ps in
   flat timing (run r17), against 63.2 ps and 59.23 ps in run r16, with the
   same top RTL. Synthesis read the slice's new timing views and gave another
@@ -454,8 +454,9 @@ Known weaknesses
   offered at each port that was visible by the write's acceptance edge.
   Until run r21 it took a response that first showed at the invalidation's
   own edge as visible since the previous response's edge, and it failed 4 of
-  300 random seeds on WRITE_DONE responses that the slice issued two edges
-  after the collapse decision, which the interface allows. A
+  300 random seeds in Verilator, and 3 of the sweep's 700 runs in the
+  project's simulator, on WRITE_DONE responses that the slice issued two
+  edges after the collapse decision, which the interface allows. A
   response queued behind it, a grant behind a held READ_HOME or ERROR, and
   a response issued between the write's acceptance and the collapse
   decision are judged only by the reference model's narrower check on

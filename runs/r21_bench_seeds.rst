@@ -10,8 +10,9 @@ r17.
 Seeds
 -----
 
-The random run with seeds 1 to 300 failed 4 of them (4, 69, 174 and 254),
-each on the order check of invalidations::
+A first sweep in Verilator, by a script outside the repository, ran the
+random test with seeds 1 to 300. Seeds 4, 69, 174 and 254 failed, each on the
+order check of invalidations::
 
    BENCH FAIL 10588000 edge 9522: link_inv: page 600b086d peer 7 offered while link_rsp1 still holds 000000007000e2ed68780004, offered before the write
 
@@ -24,62 +25,74 @@ judged a response that first showed at the invalidation's edge as visible
 since the previous response's edge, because that edge is brought up to date
 after the checks of the edge. The bench now takes such a response as visible
 since that edge (commit 9702178). A slice whose collapse ignores its hold
-still fails the corrected check, in 4 of 28 runs (below).
+still fails the corrected check (below).
 
 The ten directed tests with seeds 2 to 40 then failed only in
-``collapse_release``,
-at 10 seeds (7, 8, 9, 15, 16, 20, 21, 22, 31 and 33), on the expected codes
-of two steps::
+``collapse_release``, at 10 seeds (7, 8, 9, 15, 16, 20, 21, 22, 31 and 33),
+on the expected codes of two steps::
 
    BENCH FAIL 10061000 edge 9048: link_rsp0: page 800933a9 peer 7 got code 3, the test expects 1
 
 The reference model agreed with the design in each. The filter-replacement
 and full-directory-set steps expect the answers of a set that no earlier
 step used, but drew a random set. They now take an unused set (commit
-0aa4695). Seeds 1 to 120 of ``collapse_release`` then passed.
+0aa4695).
 
-``make sim-sweep`` (commit adafc7a) runs each test with seeds 1 to 40 and the
-random run with seeds 1 to 300. With the bench of commit 0aa4695 all 700
-runs passed. A passed ``+seed=1`` differs from the default seed of the
-twelve runs. With the bench from before both fixes, a short sweep failed::
+``make sim-sweep`` runs each test with seeds 1 to 40 and the random test
+with seeds 1 to 300 in the project's simulator (a run given ``+seed=1``
+draws other stimulus than the twelve runs' directed tests, which are given
+no seed). With the bench of commit 0aa4695 all 700 runs passed, in 286 s on
+7 jobs. With the bench from before both fixes, 14 failed::
 
    FAIL collapse_release 1 BENCH FAIL 10081000 edge 9066: link_rsp0: page 80093128 peer 7 got code 3, the test expects 1
-   FAIL random 4 BENCH FAIL 10588000 edge 9522: link_inv: page 600b086d peer 7 offered while link_rsp1 still holds 000000007000e2ed68780004, offered before the write
-   SWEEP FAIL 12 of 14 runs passed, 5 s
+   ... (collapse_release 7, 8, 9, 15, 16, 20, 21, 22, 31 and 33 on the same two steps)
+   FAIL ordering 22 BENCH FAIL 7201000 edge 6476: link_inv: page a803b33f peer 7 offered while link_rsp1 still holds 0000000080032db750760204, offered before the write
+   FAIL ordering 28 BENCH FAIL 7234000 edge 6506: link_inv: page a803b33e peer 7 offered while link_rsp1 still holds 0000000080032ece50780204, offered before the write
+   FAIL random 68 BENCH FAIL 15334000 edge 13790: link_inv: page 7002dd40 peer 2 offered while link_rsp1 still holds 00000000602b80486dee0704, offered before the write
+   SWEEP FAIL 686 of 700 runs passed, 286 s
+
+The simulators order events within an edge differently, so other random
+seeds meet the order check's fault there. The probe showed the same cause in
+the three: a WRITE_DONE issued two edges after the collapse decision
+(collapses at edges 6470, 6500 and 13784, responses at 6472, 6502 and
+13786).
 
 The twelve runs pass in both simulators with the fixed bench, and the
-figures did not move (lookups per cycle 1.975, first invalidation 9 and 10
-edges, droop stall 3 edges).
+figures did not move (lookups per cycle 1.975 in Verilator, first
+invalidation 9 and 10 edges, droop stall 3 edges).
 
 Mutant differences
 ------------------
 
-``make mutant-diff`` (commit 40d55e9) rebuilds each survivor by a text change
-in all eight slices, runs the twelve runs and 16 more random seeds, and
-compares every output of every slice at every edge with the unchanged RTL.
-The RTL's own checks are left out, as from the sign-off command's mutated
-netlists::
+``make mutant-diff`` rebuilds each survivor by a text change in all eight
+slices, runs the twelve runs and 16 more random seeds in the project's
+simulator, and compares every output of every slice at every edge with the
+unchanged RTL. The RTL's own checks are left out, as from the sign-off
+command's mutated netlists (60 s on 8 jobs)::
 
-   unchanged: 28 runs pass, 8 slice port logs each, about 617123 edges in all
+   unchanged: 28 runs pass, 8 slice port logs each, about 617498 edges in all
    PASS control_caught (slice sample, mutant 2, caught by the bench): differs, expected differs; ...
-   PASS control_hold_ignored (slice sample, mutant 96 (caught), with the queued collapse's hold ignored too): differs, expected differs; bench fails collapse_release random:7 random:6 random:17 (first: BENCH FAIL 7202000 edge 6477: link_inv: page 80086c2a peer 6 offered while link_rsp0 still holds 0000000080086c2a11a30603, offered before the write); ...
+   PASS control_hold_ignored (slice sample, mutant 96 (caught), with the queued collapse's hold ignored too): differs, expected differs; bench fails collapse_release random:15 (first: BENCH FAIL 7202000 edge 6477: link_inv: page 80086c2a peer 6 offered while link_rsp0 still holds 0000000080086c2a11a30603, offered before the write); ...
    PASS control_no_op (a comment added, no logic changed): same, expected same; bench passes; every slice output equal at every edge of 28 runs
    PASS gate_clock_inverted (slice sample, mutant 10): same, expected same; bench passes; every slice output equal at every edge of 28 runs
    PASS freeing_stuck (slice sample, mutant 102): same, expected same; bench passes; every slice output equal at every edge of 28 runs
    PASS select_age_stuck (slice sample, mutant 103): same, expected same; bench passes; every slice output equal at every edge of 28 runs
    PASS writer_sharer_match_stuck (top sample, mutant 101): same, expected same; bench passes; every slice output equal at every edge of 28 runs
-   mutant-diff: PASS 7 of 7 variants as expected, 272 s
+   mutant-diff: PASS 7 of 7 variants as expected, 60 s
 
-This shows the four survivors unobservable at the slices' ports over these
-runs; it is not a proof. With the RTL's own checks in, the age-sweep mutant
-stopped all twelve runs on ``bypass_matches_write_back``. A first try that
-kept those checks reported that mutant as different, since its runs stopped
-early, and the check failed on it. A list that expects the caught control to
-be equal, and a change whose text is missing, also fail it::
+A first version of the script ran in Verilator and gave the same seven
+results over the same 28 runs. This shows the four survivors unobservable at
+the slices' ports over these runs; it is not a proof. With the RTL's own
+checks kept, the age-sweep mutant fails ``bypass_matches_write_back`` in all
+twelve runs (184 times in the project's simulator, which goes on and still
+finds every output equal; Verilator stops each run there, and that first try
+reported the mutant as different, which failed the check). A list that
+expects the caught control to be equal, and a change whose text is missing,
+also fail it::
 
    FAIL control_caught (slice sample, mutant 2, caught by the bench): differs, expected same; ...
    FAIL text_missing: rtl/slice_decide.sv: the text to change occurs 0 times, not once: 'no such text'
-   mutant-diff: FAIL 0 of 2 variants as expected, 64 s
+   mutant-diff: FAIL 0 of 2 variants as expected, 9 s
 
 Rebuild and sign-off
 --------------------
