@@ -128,3 +128,7 @@ gave +3.81 ps at SS and +7.33 ps at FF, and the IR split 0.923% on VDD,
 survivors, three in the slice's (all: 29 of 30 caught, 1 proved
 equivalent; control: 18 of 20) and one in the top's (control: 19 of 20, 1
 proved equivalent).
+
+``.ci/run`` from a fresh clone with an empty HOME and an environment holding
+only ``PATH`` passed at commit 1f7cb6b (12 passed, 0 failed, in 480 s) and at
+commit 8092714 (12 passed, 0 failed, in 445 s).
