@@ -84,3 +84,9 @@ max = 12
 [[goal]]
 figure = "bench_droop_stall_cycles"
 max = 6
+
+# OUTLINE, fixed at RTL freeze (258.822 x 512.19 um)
+[[goal]]
+figure = "die_area_um2"
+min = 132500
+max = 132600

@@ -24,3 +24,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# OUTLINE, fixed at RTL freeze (105.408 x 90.72 um)
+[[goal]]
+figure = "die_area_um2"
+min = 9550
+max = 9580
