@@ -408,9 +408,9 @@ Known weaknesses
   stage (run r12). A build with a different count gives a different layout.
 - Four mutants survive the testbench, three in the mutation sample of the
   slice and one in that of the top (run r15, whose record lists them, and
-  again in run r17). From
-  reading the RTL we found no way for any of them to change an output, and we
-  therefore have no test that could catch them. None of the four was proved
+  again in run r17). A
+  reading of the RTL found no way for any of them to change an output, and
+  there is therefore no test that could catch them. None of the four was proved
   equivalent, and they remain survivors:
 
   - Inverted clock on the clock gate of one collapse-queue slot. The slot then
@@ -445,11 +445,31 @@ Known weaknesses
 - The top's setup margin at SS is 7.8 ps by its own views and 3.81 ps in
   flat timing (run r17), against 63.2 ps and 59.23 ps in run r16, with the
   same top RTL. Synthesis read the slice's new timing views and gave another
-  netlist for the ingress's slot select, and timing repair in the layout
-  added about 4,500 buffers. The worst path runs from a slot-select register
-  of the ingress through 20 logic levels and a fan-out of 100 to a request
-  register for a slice. A small change at either level can therefore move
-  the top's margin by tens of picoseconds.
+  netlist for the ingress's slot select, timing repair in the layout added
+  about 4,500 buffers (27,690 cells synthesized, 49,464 placed), and the SLVT
+  share rose from 10.2% to 14.1%. It passes, and stays a weakness of
+  release 1.0. The worst path of the top's sign-off run (func, SS, +7.8 ps;
+  runs r21 and r22, ``make worst-path-methone_rre`` on the same routed DEF):
+
+  - It starts at the slot-select register
+    ``u_ingress/link_slot_slice[19]`` at (100.7, 223.6) um and ends at the
+    request register ``u_ingress/lreq_page[52]`` at (225.6, 197.6) um,
+    150.8 um apart (124.9 um in x).
+  - Its 32 cells are 19 from synthesis, 9 repair buffers and 4 gates that
+    repair remapped; 23 of them are logic, the rest buffers. An inverter on
+    it drives 51 loads in the synthesized netlist; repair split that net
+    into a tree, and the path's branch of it has a fan-out of 11.
+  - It runs 393.4 um through its cells' origins, 2.6 times the distance
+    between its ends. The select logic lies within 17 um of the start
+    register; the path then goes 89 um west to two gates at the die's west
+    edge (x 5.2 um), beside the slot's page registers
+    ``u_ingress/link_slot_page[23]``, ``[52]``, ``[81]`` and ``[110]`` that
+    they select among, and back 220 um east to the request register. Five
+    repair buffers carry it there and back, one of them at 154 ps.
+
+  The page's multiplexer thus sits at the slot registers on the west edge,
+  and the select and the request register do not. A change at either level
+  can move the top's margin by tens of picoseconds.
 - The testbench's order check on invalidations sees only the response
   offered at each port that was visible by the write's acceptance edge.
   Until run r21 it took a response that first showed at the invalidation's
