@@ -76,8 +76,8 @@ FF, with no slew or capacitance violation.
    * - equivalence, edited top against the frozen RTL
      - not equivalent, as expected (the check passes on that verdict)
    * - patched bench, 12 runs
-     - pass in both simulators, the workload at 1.964 (Poppy) and 1.975
-       (Verilator) lookups per cycle
+     - pass in both simulators, the workload at 1.964 (the project's
+       simulator) and 1.975 (Verilator) lookups per cycle
    * - flat timing of the edited top with the slices
      - setup +59.22 ps at SS, hold +7.43 ps at FF
    * - SLVT share
