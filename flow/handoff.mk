@@ -100,3 +100,41 @@ views: final-rre_slice views-rre_slice final-methone_rre eco-epoch_reload-layout
 	cp constraints/methone_rre.sdc constraints/rre_slice.sdc $(MODE_SDCS) $(HANDOFF)/
 	cp views/droop_temp_sensor.lef views/droop_temp_sensor_*.lib models/droop_temp_sensor.sv $(HANDOFF)/
 	@ls $(HANDOFF)
+
+# HAND-OFF READ-BACK
+# The files of the hand-off folder, read back in fresh sessions as an integrator would take
+# them: the abstracts and the delivered top's DEF in the router, each level's netlist, SPEF and
+# mode SDCs in the timer, the Liberty views of all corners against the abstracts' pins, and
+# the top GDS in KLayout. Each session must reach its closing line, and the timer's sessions
+# must find every object that the SDC names. With AS_BUILT=1 the hand-off folder is read as it
+# stands.
+READBACK ?= $(BUILD)/handoff_readback
+READBACK_SCRIPT = scripts/handoff_readback.tcl
+READBACK_ENV = HANDOFF=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(PNR_THREADS) \
+  LOG_DIR=$(READBACK) TOP_DEF=$(HANDOFF_TOP)/eco.def
+
+# readback NAME, ENVIRONMENT
+define readback
+	@mkdir -p $(READBACK)
+	@$(READBACK_ENV) $(2) scripts/run_stage.sh $(READBACK) $(1) $(PNR_RUN) $(READBACK_SCRIPT)
+	@grep -q '^read back ' $(READBACK)/$(1).log || { echo "$(1): no closing line"; exit 1; }
+endef
+
+.PHONY: handoff-readback
+handoff-readback: $(if $(AS_BUILT),,views) $(READBACK_SCRIPT) scripts/handoff_gds.py
+	$(call readback,abstracts,STEP=abstracts)
+	$(call readback,top_def,STEP=top_def)
+	$(call readback,views,STEP=views)
+	$(call readback,timing_methone_rre_func,STEP=timing LEVEL=methone_rre MODE=func)
+	@scripts/sdc_warnings.sh $(READBACK)/timing_methone_rre_func.log '^read back '
+	$(call readback,timing_methone_rre_shift,STEP=timing LEVEL=methone_rre MODE=shift)
+	@scripts/sdc_warnings.sh $(READBACK)/timing_methone_rre_shift.log '^read back '
+	$(call readback,timing_rre_slice_func,STEP=timing LEVEL=rre_slice MODE=func)
+	@scripts/sdc_warnings.sh $(READBACK)/timing_rre_slice_func.log '^read back '
+	$(call readback,timing_rre_slice_shift,STEP=timing LEVEL=rre_slice MODE=shift)
+	@scripts/sdc_warnings.sh $(READBACK)/timing_rre_slice_shift.log '^read back '
+	@scripts/run_stage.sh $(READBACK) gds $(PYTHON_EXE) scripts/handoff_gds.py \
+	  --top-gds $(HANDOFF)/methone_rre.gds --slice-gds $(HANDOFF)/rre_slice.gds \
+	  --lef $(HANDOFF)/methone_rre.lef
+	@for log in $(READBACK)/*.log; do grep -h -E '^(read back|[a-z_]+(\.[a-z]+)?: |[a-z_]+, |die |hard macros|u_)' $$log; done \
+	  | grep -v '^read /' | tee $(READBACK)/summary.txt
