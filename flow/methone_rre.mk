@@ -149,10 +149,11 @@ final-methone_rre: $(TOP_BUILD)/final/final.odb $(TOP_BUILD)/final/final.gds $(T
 
 # WORST PATH OF THE TOP
 # Where the worst func path at SS of the top's whole sign-off run lies on the routed top, and
-# which of its cells the layout added. It reads the run's report, so it follows `make signoff`.
+# which of its cells the layout added. It reads the run's report and the layout as they stand,
+# and builds nothing, so it follows `make signoff`.
 SIGNOFF_TOP_DIR ?= $(BUILD)/signoff/methone_rre
 .PHONY: worst-path-methone_rre
-worst-path-methone_rre: $(TOP_BUILD)/final/final.odb scripts/path_geometry.py
+worst-path-methone_rre: scripts/path_geometry.py
 	python3 scripts/path_geometry.py --report $(SIGNOFF_TOP_DIR)/timing/func/SS/setup.rpt \
 	  --group clk --def $(TOP_BUILD)/final/final.def --netlist $(TOP_NETLIST) \
 	  > $(TOP_BUILD)/final/worst_path.txt
