@@ -18,21 +18,35 @@ Hand-off set
 handoff-sdc`` writes, checks and copies the four constraint files by mode
 alone. The top is the frozen top's routed database as the ECO epoch_reload
 edits it (14 cells added, 22 nets rerouted, nothing moved), which its own
-sign-off configuration judged in run r17. The slice's files and the
-sensor's views are those that the sign-off command judged in run r17. The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
-0 C), and one set of RC rules serves all three.
+sign-off configuration judges. The files of release 1.0 come from the
+release run r22, whose netlists, DEFs and slice views are byte for byte
+those of runs r20 and r21, and whose figures the record check found equal
+to those of run r17. The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C)
+and FF (0.77 V, 0 C), and one set of RC rules serves all three.
+
+``make handoff-readback`` reads the folder back in fresh sessions, as an
+integrator's tools would take it: the three abstracts and the delivered
+top's routed DEF in the router (eight slices and one sensor bound to the
+hand-off abstracts), each level's netlist, SPEF and both mode SDCs in the
+timer at SS (every loaded driver annotated, every object of the SDC found),
+the Liberty views of all three corners bound to a probe instance and
+compared pin for pin with the abstracts, and the top GDS in KLayout (one
+slice cell, placed eight times, equal to the slice's own GDS). 150 of the
+top's 406 outputs have no timing arc in its views: they are the reserved
+bits that the engine drives 0 (interface note, section Messages), tied in
+the netlist.
 
 =====================================  ======================================================  ===========
 File                                   Contents                                                Run
 =====================================  ======================================================  ===========
-``methone_rre.gds``                    the routed top with the slice's GDS in place            r17 (ECO)
-``methone_rre.lef``                    abstract, M1 to M9 blocked over the whole die           r17 (ECO)
-``methone_rre_ss.lib`` (tt, ff)        timing view of each corner, from the extracted layout   r17 (ECO)
-``methone_rre.v``                      final netlist, slices and sensor as instances           r17 (ECO)
-``methone_rre.spef``                   extracted parasitics of the top                         r17 (ECO)
-``methone_rre_func.sdc`` (shift)       constraints of each mode for any timer                  r17 (ECO)
+``methone_rre.gds``                    the routed top with the slice's GDS in place            r22 (ECO)
+``methone_rre.lef``                    abstract, M1 to M9 blocked over the whole die           r22 (ECO)
+``methone_rre_ss.lib`` (tt, ff)        timing view of each corner, from the extracted layout   r22 (ECO)
+``methone_rre.v``                      final netlist, slices and sensor as instances           r22 (ECO)
+``methone_rre.spef``                   extracted parasitics of the top                         r22 (ECO)
+``methone_rre_func.sdc`` (shift)       constraints of each mode for any timer                  r22 (ECO)
 ``methone_rre.sdc``                    the project's constraints (see Constraints)
-``rre_slice.*``                        the same set for the slice, abstract blocking M1 to M6  r17
+``rre_slice.*``                        the same set for the slice, abstract blocking M1 to M6  r22
 ``droop_temp_sensor.lef``              the sensor's abstract                                   committed
 ``droop_temp_sensor_ss.lib`` (tt, ff)  the sensor's views, the same times at every corner      committed
 ``droop_temp_sensor.sv``               behavioral model, which reads the testbench's           committed
@@ -123,9 +137,10 @@ Constraints
 
 The project's SDC files source the sign-off command's helper and take their
 mode from a variable, so another timer cannot read them. For each level and
-mode we read the final database of run r17 with its extracted parasitics at
-SS, TT and FF, set the mode, sourced the project's SDC in a session of its
-own, and wrote the constraints as the timer held them. Each port delay names
+mode, ``make handoff-sdc`` reads the final database with its extracted
+parasitics at SS, TT and FF, sets the mode, sources the project's SDC in a
+session of its own, and writes the constraints as the timer holds them (run
+r17, and again in the release run r22). Each port delay names
 one register's clock pin as its reference (``-reference_pin``), the one
 nearest the mean arrival at all three corners. The files therefore apply to
 the final netlists, with propagated clocks. The sign-off command picks that
@@ -225,14 +240,27 @@ Chains                              Logic      Clock         Flops each  Inverts
 19                                  ring side  ``ring_clk``  61          yes
 ==================================  =========  ============  ==========  =======
 
+The chains are unbalanced, and this is a known property of release 1.0. The
+chain of a slice holds 1,429 flops and the top's three core chains 3,825 or
+3,826, so the top's chains set the shift length: loading one pattern takes
+3,826 shift clocks, 38.3 us at the ``shift`` mode's 10 ns, with the unload of
+the previous pattern overlapped and one capture clock added. The 34,340
+flops on ``clk`` spread evenly over the same 19 chains would need 1,808
+shift clocks (18.1 us) a pattern. The ring side's chain of 61 flops shifts
+on ``ring_clk`` in the same 10 ns period and finishes first. The chain
+lengths come from the scan shift check on the routed top (run r17, and again
+in the release run r22); the shift time is derived from them and was not
+measured on a tester.
+
 Sign-off
 --------
 
-The sign-off command (version 1.6d) passed 28 checks at the slice, 31 at
-the top and 32 at the ECO's edit of the top in run r17, a rebuild from the
-RTL, with the record check not applicable because those runs wrote the
-figures. Setup slack at SS was +33.2 ps at the slice, +7.8 ps at the top
-and +7.8 ps with the ECO's edit, and hold slack at FF +8.6 ps, +5.8 ps and
+The sign-off command (version 1.6d) passed 30 checks at the slice, 32 at
+the top and 33 at the ECO's edit of the top in the release run r22, with
+and without its release bars; in run r17, which wrote the figures, the
+record check had nothing to compare, and the slice's goals check no bound.
+Setup slack at SS was +33.2 ps at the slice, +7.8 ps at the top and +7.8 ps
+with the ECO's edit, and hold slack at FF +8.6 ps, +5.8 ps and
 +5.8 ps. The top's run times the slices and the sensor by their
 Liberty views. Flat timing across both levels is the project's own check
 (setup +3.81 ps at SS and hold +7.33 ps at FF, with or without the ECO's
@@ -246,9 +274,11 @@ frozen                  not applicable at the slice and the frozen top; passed a
                         edit (ports, pins, outline, clock tree and placement kept, V7 to
                         M9 untouched)
 faults                  passed, each of the project's checks caught its planted bad input
-rebuilt, levels, goals  not applicable at the slice, passed at the top
-record                  passed at both levels and at the ECO's edit in the clean-clone run
-                        r18 (19 of 19 items at the ECO's edit)
+rebuilt, levels         not applicable at the slice, passed at the top
+goals                   passed at both levels and at the ECO's edit, the outline among them
+                        (run r22)
+record                  passed at both levels and at the ECO's edit in every clean-clone run
+                        from r18 on (18, 19 and 19 items in the release run r22)
 DRC                     the SRAMs (slice) and the sensor (top) taken as their LEF pins. The
                         deck ran on 36 of 110 windows of the slice and 271 of 1,352 of the
                         top. Markers of rules that stock blocks also break (12,426 and
@@ -265,6 +295,46 @@ timing                  paths through the SRAMs and the sensor are estimates (ty
                         only). One set of RC rules serves all corners, and nothing limits fanout
 power, IR               no glitch power (activity without cell delays), static IR drop
 ======================  ========================================================================
+
+The project's own checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's checks on the layouts of run r17, which each later run of
+``make signoff`` repeats on its own build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - equivalence of the CI flow's placed, scan-stitched slice with its RTL
+     - equivalent, 548 compare points
+   * - scan shift through every chain of the routed top
+     - 20 chains (16 of 1,429 flops, 3,825, 3,825, 3,826 and 61) shift a
+       walking 1 and a walking 0 with their inversion
+   * - four-state reset simulation of the RTL
+     - no control output unknown in 1,204 cycles after reset
+   * - SLVT share
+     - slice 0.04%, top 14.10%
+   * - floorplan and scan targets of the routed top
+     - every target met
+   * - flat timing across both levels
+     - setup +3.81 ps at SS, hold +7.33 ps at FF
+   * - budget split of every boundary path (flat, SS)
+     - top's side at least 41.3 ps within its 667 ps, slice's side at least
+       81.2 ps within its 444 ps
+   * - IR drop of both levels together
+     - VDD 0.92%, VSS 0.93% (at most 3%), VDD_SENSOR 0.38% (at most 2%)
+   * - assertions on the static epoch crossing, in every bench run
+     - hold in all 12 runs, at the base top and in the ECO's patched RTL
+
+The sign-off command's fault check plants a bad input for each of these
+checks in a copy of the build and passes only when the check prints the
+expected failure (``[[fault]]`` in ``signoff/``, 3 of 3 at the slice and 1 of
+1 at the ECO in run r17, 9 of 9 at the top in run r19). The IR split reads
+both levels' reports, so its two faults ran once outside the whole runs, and
+both were caught (run r15). The top's ninth fault, error_twice, sends an
+ERROR twice, and the latency bench's exactly-once check catches it.
 
 Estimates
 ---------
