@@ -209,3 +209,10 @@ What was not checked
   command's.
 - Metastability of the crossings, the SRAM and sensor views (estimates)
   and antenna rules (none in the PDK), as in every earlier run.
+
+CI at the release commit
+------------------------
+
+``.ci/run`` from a fresh clone of commit 5559ceb, which tag ``v1.0`` marks,
+started with an empty HOME and an environment holding only ``PATH``, passed
+(12 passed, 0 failed, in 615 s).
