@@ -410,6 +410,12 @@ a link port that is not ready, because a collapse does not wait for either
 (section Collapse). An earlier REPLICA, REPLICA_GRANT or WRITE_DONE of the slice is
 other traffic, since the collapse waits for its handshake.
 
+A request enters its slice's input queue at edge 3. The top takes two edges
+after acceptance, one to issue the request from its slot and one to carry it to
+the slice's request register, on the link and hub paths alike. The
+invalidation therefore completes its handshake by edge 10 when nothing is in
+its way, and by edge 11 behind an earlier READ_HOME or ERROR of the slice.
+
 When the droop alarm of the sensor rises, no link request is accepted after
 the sixth rising edge of ``clk`` that follows. Hub notices are not stalled.
 The stall lasts while the synchronized alarm is high and for DROOP_HOLD cycles

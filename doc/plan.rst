@@ -131,31 +131,39 @@ from the top issue register onward.
      - 0
    * - top issue register: decode, age, issue window, crossbar, credits
      - 1
-   * - slice input register and queue
+   * - slice request register in the top
      - 2
+   * - slice input register and queue
+     - 3
    * - SRAM read edge
-     - 3 or 4
-   * - compare register
      - 4 or 5
-   * - decision, table update, collapse request register
+   * - compare register
      - 5 or 6
-   * - collapse receive slot in the top
+   * - decision, table update, collapse request register
      - 6 or 7
-   * - invalidation output register
+   * - collapse receive slot in the top
      - 7 or 8
-   * - handshake at the port with ready high
+   * - invalidation output register
      - 8 or 9
+   * - handshake at the port with ready high
+     - 9 or 10
 
-The latency run of the testbench measures at most 9 edges
-(bench_first_inval_cycles, run r17). This leaves three edges for stages that
-layout may still need.
+The slice request register was added in release 1.1. In release 1.0 the
+issue logic loaded the slice's request register directly, and that path ran
+from the slot registers at the die's west edge to request registers beside
+every slice (section Known weaknesses). The issue register now holds one
+request of each port and of the hub, and the slice request register only
+picks between the two link ports. The latency run of the testbench is
+expected to measure 10 edges (9 in run r22), which leaves two edges for
+stages that layout may still need.
 
 The link and hub paths have the same length from the top issue register to
 the slice queue, so that arrival order in the slice follows acceptance order.
 The figure is for an uncontended write. Waiting in a collapse for an earlier
 REPLICA, REPLICA_GRANT or WRITE_DONE, queueing and grants in flight do not
 count against it. An earlier READ_HOME or ERROR of the slice is not waited
-for, and the latency run measures at most 10 edges behind one (run r17).
+for, and the latency run is expected to measure 11 edges behind one (10 in
+run r22).
 
 The droop alarm passes through a two-flop synchronizer and one register that
 drives both ``link_req*_ready`` low. No request is therefore accepted later
