@@ -104,13 +104,14 @@ module request_ingress
   end
 
   // SLOT CONTENTS
-  logic [LINK_SLOTS-1:0][2:0]            link_slot_slice;
+  // The slice is kept one-hot, so that the credit, order and crossbar checks need no decode.
+  logic [LINK_SLOTS-1:0][SLICES-1:0]     link_slot_slice;
   logic [LINK_SLOTS-1:0][SPAGE_BITS-1:0] link_slot_page;
   logic [LINK_SLOTS-1:0][15:0]           link_slot_tag;
   logic [LINK_SLOTS-1:0][1:0]            link_slot_class;
   logic [LINK_SLOTS-1:0][2:0]            link_slot_peer;
   logic [LINK_SLOTS-1:0]                 link_slot_write;
-  logic [HUB_DEPTH-1:0][2:0]             hub_slot_slice;
+  logic [HUB_DEPTH-1:0][SLICES-1:0]      hub_slot_slice;
   logic [HUB_DEPTH-1:0][SPAGE_BITS-1:0]  hub_slot_page;
   logic [HUB_DEPTH-1:0][15:0]            hub_slot_tag;
 
@@ -119,7 +120,7 @@ module request_ingress
 
     always_ff @(posedge clk) begin
       if (allocate[s]) begin
-        link_slot_slice[s] <= link_page[P][2:0];
+        link_slot_slice[s] <= SLICES'(1) << link_page[P][2:0];
         link_slot_page[s] <= link_page[P][PAGE_BITS-1:3];
         link_slot_tag[s] <= link_tag[P];
         link_slot_class[s] <= request_class(link_opcode[P]);
@@ -132,14 +133,14 @@ module request_ingress
   for (genvar h = 0; h < HUB_DEPTH; h++) begin : g_hub_slot
     always_ff @(posedge clk) begin
       if (allocate[LINK_SLOTS+h]) begin
-        hub_slot_slice[h] <= hub_page[2:0];
+        hub_slot_slice[h] <= SLICES'(1) << hub_page[2:0];
         hub_slot_page[h] <= hub_page[PAGE_BITS-1:3];
         hub_slot_tag[h] <= hub_tag;
       end
     end
   end
 
-  logic [SLOTS-1:0][2:0] slot_slice;
+  logic [SLOTS-1:0][SLICES-1:0] slot_slice;
   logic [SLOTS-1:0]      slot_write;
 
   assign slot_slice = {hub_slot_slice, link_slot_slice};
@@ -202,13 +203,13 @@ module request_ingress
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       if (s < LINK_SLOTS) begin
-        credit_ok[s] = link_credit_ok[slot_slice[s]];
+        credit_ok[s] = |(link_credit_ok & slot_slice[s]);
       end else begin
-        credit_ok[s] = hub_credit_ok[slot_slice[s]];
+        credit_ok[s] = |(hub_credit_ok & slot_slice[s]);
       end
       blocked[s] = 1'b0;
       for (int f = 0; f < SLOTS; f++) begin
-        if (slot_valid[f] && slot_write[f] && older[f][s] && (slot_slice[f] == slot_slice[s])) begin
+        if (slot_valid[f] && slot_write[f] && older[f][s] && (|(slot_slice[f] & slot_slice[s]))) begin
           blocked[s] = slot_write[s];
         end
       end
@@ -224,14 +225,14 @@ module request_ingress
   logic [1:0][LINK_DEPTH-1:0] second_pick;
   logic [1:0][LINK_DEPTH-1:0] choice;
   logic [1:0][LINK_DEPTH-1:0] alternate;
-  logic [1:0][2:0]            choice_slice;
+  logic [1:0][SLICES-1:0]     choice_slice;
   logic [1:0]                 choice_valid;
 
   for (genvar p = 0; p < 2; p++) begin : g_window
     logic [LINK_DEPTH-1:0] port_valid;
     logic [LINK_DEPTH-1:0] port_eligible;
-    logic [2:0]            first_slice;
-    logic [2:0]            second_slice;
+    logic [SLICES-1:0]     first_slice;
+    logic [SLICES-1:0]     second_slice;
     logic                  first_ok;
     logic                  second_ok;
 
@@ -252,13 +253,13 @@ module request_ingress
       first_slice = '0;
       second_slice = '0;
       for (int i = 0; i < LINK_DEPTH; i++) begin
-        first_slice = first_slice | ({3{first_pick[p][i]}} & slot_slice[p*LINK_DEPTH+i]);
-        second_slice = second_slice | ({3{second_pick[p][i]}} & slot_slice[p*LINK_DEPTH+i]);
+        first_slice = first_slice | ({SLICES{first_pick[p][i]}} & slot_slice[p*LINK_DEPTH+i]);
+        second_slice = second_slice | ({SLICES{second_pick[p][i]}} & slot_slice[p*LINK_DEPTH+i]);
       end
     end
 
     assign first_ok = |(first_pick[p] & port_eligible);
-    assign second_ok = (|(second_pick[p] & port_eligible)) && (second_slice != first_slice);
+    assign second_ok = (|(second_pick[p] & port_eligible)) && !(|(second_slice & first_slice));
 
     assign choice[p] = first_ok ? first_pick[p] : (second_ok ? second_pick[p] : '0);
     assign alternate[p] = (first_ok && second_ok) ? second_pick[p] : '0;
@@ -284,7 +285,7 @@ module request_ingress
     end
   end
 
-  assign conflict = choice_valid[0] && choice_valid[1] && (choice_slice[0] == choice_slice[1]);
+  assign conflict = choice_valid[0] && choice_valid[1] && (|(choice_slice[0] & choice_slice[1]));
   assign link_issue[0] = (!conflict || port0_older) ? choice[0] : alternate[0];
   assign link_issue[1] = (!conflict || !port0_older) ? choice[1] : alternate[1];
 
@@ -309,13 +310,13 @@ module request_ingress
 
   // ISSUED REQUEST FIELDS
   logic [1:0]                 port_issue;
-  logic [1:0][2:0]            port_slice;
+  logic [1:0][SLICES-1:0]     port_slice;
   logic [1:0][SPAGE_BITS-1:0] port_page;
   logic [1:0][15:0]           port_tag;
   logic [1:0][1:0]            port_class;
   logic [1:0][2:0]            port_peer;
   logic                       hub_issue_any;
-  logic [2:0]                 hub_issue_slice;
+  logic [SLICES-1:0]          hub_issue_slice;
   logic [SPAGE_BITS-1:0]      hub_issue_page;
   logic [15:0]                hub_issue_tag;
 
@@ -351,44 +352,94 @@ module request_ingress
     end
   end
 
-  // ISSUE REGISTERS
+  // CREDIT SPENDING
   logic [SLICES-1:0] from_port0;
   logic [SLICES-1:0] from_port1;
 
-  for (genvar k = 0; k < SLICES; k++) begin : g_issue
-    assign from_port0[k] = port_issue[0] && (port_slice[0] == 3'(k));
-    assign from_port1[k] = port_issue[1] && (port_slice[1] == 3'(k));
+  for (genvar k = 0; k < SLICES; k++) begin : g_spend
+    assign from_port0[k] = port_issue[0] && port_slice[0][k];
+    assign from_port1[k] = port_issue[1] && port_slice[1][k];
     assign lreq_issue[k] = from_port0[k] || from_port1[k];
-    assign hreq_issue[k] = hub_issue_any && (hub_issue_slice == 3'(k));
+    assign hreq_issue[k] = hub_issue_any && hub_issue_slice[k];
+
+    one_link_request_per_slice : assert property (@(posedge clk) disable iff (!rst_n) !(from_port0[k] && from_port1[k]));
+  end
+
+  // ISSUE REGISTERS
+  // Link ports 0 and 1, then the hub. Slots and credits move at the issue
+  // edge, and the request reaches the slice's request register one edge later
+  // on the link and hub paths alike, so each slice still sees acceptance order.
+  logic [2:0]                 issue_valid;
+  logic [2:0][SLICES-1:0]     issue_slice;
+  logic [2:0][SPAGE_BITS-1:0] issue_page;
+  logic [2:0][15:0]           issue_tag;
+  logic [1:0][1:0]            issue_class;
+  logic [1:0][2:0]            issue_peer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= '0;
+    end else begin
+      issue_valid <= {hub_issue_any, port_issue};
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_issue_fields
+    always_ff @(posedge clk) begin
+      if (port_issue[p]) begin
+        issue_slice[p] <= port_slice[p];
+        issue_page[p] <= port_page[p];
+        issue_tag[p] <= port_tag[p];
+        issue_class[p] <= port_class[p];
+        issue_peer[p] <= port_peer[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hub_issue_any) begin
+      issue_slice[2] <= hub_issue_slice;
+      issue_page[2] <= hub_issue_page;
+      issue_tag[2] <= hub_issue_tag;
+    end
+  end
+
+  // SLICE REQUEST REGISTERS
+  for (genvar k = 0; k < SLICES; k++) begin : g_request
+    logic to_link_queue;
+    logic to_hub_queue;
+    logic second_port;
+
+    assign second_port = issue_valid[1] && issue_slice[1][k];
+    assign to_link_queue = (issue_valid[0] && issue_slice[0][k]) || second_port;
+    assign to_hub_queue = issue_valid[2] && issue_slice[2][k];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         lreq_valid[k] <= 1'b0;
         hreq_valid[k] <= 1'b0;
       end else begin
-        lreq_valid[k] <= lreq_issue[k];
-        hreq_valid[k] <= hreq_issue[k];
+        lreq_valid[k] <= to_link_queue;
+        hreq_valid[k] <= to_hub_queue;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (lreq_issue[k]) begin
-        lreq_page[k] <= from_port1[k] ? port_page[1] : port_page[0];
-        lreq_class[k] <= from_port1[k] ? port_class[1] : port_class[0];
-        lreq_peer[k] <= from_port1[k] ? port_peer[1] : port_peer[0];
-        lreq_tag[k] <= from_port1[k] ? port_tag[1] : port_tag[0];
-        lreq_port[k] <= from_port1[k];
+      if (to_link_queue) begin
+        lreq_page[k] <= second_port ? issue_page[1] : issue_page[0];
+        lreq_class[k] <= second_port ? issue_class[1] : issue_class[0];
+        lreq_peer[k] <= second_port ? issue_peer[1] : issue_peer[0];
+        lreq_tag[k] <= second_port ? issue_tag[1] : issue_tag[0];
+        lreq_port[k] <= second_port;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (hreq_issue[k]) begin
-        hreq_page[k] <= hub_issue_page;
-        hreq_tag[k] <= hub_issue_tag;
+      if (to_hub_queue) begin
+        hreq_page[k] <= issue_page[2];
+        hreq_tag[k] <= issue_tag[2];
       end
     end
-
-    one_link_request_per_slice : assert property (@(posedge clk) disable iff (!rst_n) !(from_port0[k] && from_port1[k]));
   end
 
   // READY REGISTERS
