@@ -14,14 +14,20 @@ module merge_queue #(
 );
 
   localparam int PTR_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
-  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic [PTR_BITS-1:0]   write_ptr;
   logic [PTR_BITS-1:0]   read_ptr;
-  logic [COUNT_BITS-1:0] count;
+  logic [DEPTH-1:0]      count;                  // thermometer code
+  logic [DEPTH-1:0]      count_pushed;
+  logic [DEPTH-1:0]      count_kept;
   logic [WIDTH-1:0]      entry_data [DEPTH];
 
   // POINTERS
+  // A push comes from a slice's output across the die, so it only steers a
+  // shift of the thermometer count.
+  assign count_pushed = pop ? count : {count[DEPTH-2:0], 1'b1};
+  assign count_kept = pop ? count >> 1 : count;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
@@ -34,7 +40,7 @@ module merge_queue #(
       if (pop) begin
         read_ptr <= (read_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       end
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      count <= push ? count_pushed : count_kept;
     end
   end
 
@@ -57,10 +63,10 @@ module merge_queue #(
     assign entry_data[i] = entry_q;
   end
 
-  assign head_valid = (count != '0);
+  assign head_valid = count[0];
   assign head_data = entry_data[read_ptr];
 
   // The sender holds a credit for every entry, so a push never meets a full queue.
-  overflow_check : assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == COUNT_BITS'(DEPTH)));
+  overflow_check : assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count[DEPTH-1]));
 
 endmodule

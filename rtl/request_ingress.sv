@@ -46,8 +46,6 @@ module request_ingress
   localparam int SLICES = 8;
   localparam int LINK_SLOTS = 2 * LINK_DEPTH;
   localparam int SLOTS = LINK_SLOTS + HUB_DEPTH;
-  localparam int LINK_CREDIT_BITS = $clog2(SLICE_LINK_QUEUE + 1);
-  localparam int HUB_CREDIT_BITS = $clog2(SLICE_HUB_QUEUE + 1);
 
   function automatic logic [1:0] request_class(input logic [3:0] opcode);
     case (opcode)
@@ -157,8 +155,10 @@ module request_ingress
   );
 
   // SLICE CREDITS
-  logic [SLICES-1:0][LINK_CREDIT_BITS-1:0] link_credits;
-  logic [SLICES-1:0][HUB_CREDIT_BITS-1:0]  hub_credits;
+  // Each count is a thermometer code, one bit per queue entry, so that the
+  // issue, which is settled last, only steers a shift.
+  logic [SLICES-1:0][SLICE_LINK_QUEUE-1:0] link_credits;
+  logic [SLICES-1:0][SLICE_HUB_QUEUE-1:0]  hub_credits;
   logic [SLICES-1:0]                       link_credit_return;
   logic [SLICES-1:0]                       hub_credit_return;
   logic [SLICES-1:0]                       link_credit_ok;
@@ -177,20 +177,34 @@ module request_ingress
   end
 
   for (genvar k = 0; k < SLICES; k++) begin : g_credit
+    logic [SLICE_LINK_QUEUE-1:0] link_kept;
+    logic [SLICE_LINK_QUEUE-1:0] link_spent;
+    logic [SLICE_HUB_QUEUE-1:0]  hub_kept;
+    logic [SLICE_HUB_QUEUE-1:0]  hub_spent;
+
+    assign link_kept = link_credit_return[k] ? {link_credits[k][SLICE_LINK_QUEUE-2:0], 1'b1} : link_credits[k];
+    assign link_spent = link_credit_return[k] ? link_credits[k] : link_credits[k] >> 1;
+    assign hub_kept = hub_credit_return[k] ? {hub_credits[k][SLICE_HUB_QUEUE-2:0], 1'b1} : hub_credits[k];
+    assign hub_spent = hub_credit_return[k] ? hub_credits[k] : hub_credits[k] >> 1;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        link_credits[k] <= LINK_CREDIT_BITS'(SLICE_LINK_QUEUE);
-        hub_credits[k] <= HUB_CREDIT_BITS'(SLICE_HUB_QUEUE);
+        link_credits[k] <= '1;
+        hub_credits[k] <= '1;
       end else begin
-        link_credits[k] <= link_credits[k] - LINK_CREDIT_BITS'(lreq_issue[k]) + LINK_CREDIT_BITS'(link_credit_return[k]);
-        hub_credits[k] <= hub_credits[k] - HUB_CREDIT_BITS'(hreq_issue[k]) + HUB_CREDIT_BITS'(hub_credit_return[k]);
+        link_credits[k] <= lreq_issue[k] ? link_spent : link_kept;
+        hub_credits[k] <= hreq_issue[k] ? hub_spent : hub_kept;
       end
     end
 
     // A credit is spent in the cycle after its return is registered, one
     // cycle before the count shows it, to shorten the loop through the slice.
-    assign link_credit_ok[k] = (link_credits[k] != '0) || link_credit_return[k];
-    assign hub_credit_ok[k] = (hub_credits[k] != '0) || hub_credit_return[k];
+    assign link_credit_ok[k] = link_credits[k][0] || link_credit_return[k];
+    assign hub_credit_ok[k] = hub_credits[k][0] || hub_credit_return[k];
+
+    credit_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+      !(link_credit_return[k] && !lreq_issue[k] && link_credits[k][SLICE_LINK_QUEUE-1])
+      && !(hub_credit_return[k] && !hreq_issue[k] && hub_credits[k][SLICE_HUB_QUEUE-1]));
   end
 
   // SLOT ELIGIBILITY
