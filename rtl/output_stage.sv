@@ -42,8 +42,9 @@ module output_stage #(
     end
   end
 
+  // An empty second entry follows the push data, so out_ready steers only the main entry.
   always_ff @(posedge clk) begin
-    if (!main_free && push) begin
+    if (!skid_valid) begin
       skid_data <= push_data;
     end
   end

@@ -78,18 +78,21 @@ module request_ingress
   logic [SLOTS-1:0] valid_next;
   logic [SLOTS-1:0] allocate;
   logic [SLOTS-1:0] issued;
+  logic [SLOTS-1:0] next_free;         // the slot that the port's next request takes
 
   for (genvar p = 0; p < 2; p++) begin : g_link_allocate
     logic [LINK_DEPTH-1:0] free;
 
     assign free = ~slot_valid[p*LINK_DEPTH +: LINK_DEPTH];
-    assign allocate[p*LINK_DEPTH +: LINK_DEPTH] = (free & (~free + 1'b1)) & {LINK_DEPTH{link_accept[p]}};
+    assign next_free[p*LINK_DEPTH +: LINK_DEPTH] = free & (~free + 1'b1);
+    assign allocate[p*LINK_DEPTH +: LINK_DEPTH] = next_free[p*LINK_DEPTH +: LINK_DEPTH] & {LINK_DEPTH{link_accept[p]}};
   end
 
   logic [HUB_DEPTH-1:0] hub_free;
 
   assign hub_free = ~slot_valid[LINK_SLOTS +: HUB_DEPTH];
-  assign allocate[LINK_SLOTS +: HUB_DEPTH] = (hub_free & (~hub_free + 1'b1)) & {HUB_DEPTH{hub_accept}};
+  assign next_free[LINK_SLOTS +: HUB_DEPTH] = hub_free & (~hub_free + 1'b1);
+  assign allocate[LINK_SLOTS +: HUB_DEPTH] = next_free[LINK_SLOTS +: HUB_DEPTH] & {HUB_DEPTH{hub_accept}};
 
   assign valid_next = (slot_valid & ~issued) | allocate;
 
@@ -103,6 +106,8 @@ module request_ingress
 
   // SLOT CONTENTS
   // The slice is kept one-hot, so that the credit, order and crossbar checks need no decode.
+  // A free slot follows its port's fields until a request is accepted into it, so that the
+  // port's valid and ready reach only the valid bits and the age.
   logic [LINK_SLOTS-1:0][SLICES-1:0]     link_slot_slice;
   logic [LINK_SLOTS-1:0][SPAGE_BITS-1:0] link_slot_page;
   logic [LINK_SLOTS-1:0][15:0]           link_slot_tag;
@@ -117,7 +122,7 @@ module request_ingress
     localparam int P = s / LINK_DEPTH;
 
     always_ff @(posedge clk) begin
-      if (allocate[s]) begin
+      if (next_free[s]) begin
         link_slot_slice[s] <= SLICES'(1) << link_page[P][2:0];
         link_slot_page[s] <= link_page[P][PAGE_BITS-1:3];
         link_slot_tag[s] <= link_tag[P];
@@ -130,7 +135,7 @@ module request_ingress
 
   for (genvar h = 0; h < HUB_DEPTH; h++) begin : g_hub_slot
     always_ff @(posedge clk) begin
-      if (allocate[LINK_SLOTS+h]) begin
+      if (next_free[LINK_SLOTS+h]) begin
         hub_slot_slice[h] <= SLICES'(1) << hub_page[2:0];
         hub_slot_page[h] <= hub_page[PAGE_BITS-1:3];
         hub_slot_tag[h] <= hub_tag;
@@ -155,16 +160,18 @@ module request_ingress
   );
 
   // SLICE CREDITS
-  // Each count is a thermometer code, one bit per queue entry, so that the
-  // issue, which is settled last, only steers a shift.
+  // Each count is a thermometer code, one bit per queue entry. A request
+  // leaves the count one edge after its issue, from the issue register, and
+  // until then credit_ok looks one bit higher. The count thus never waits on
+  // the issue select, which settles last.
   logic [SLICES-1:0][SLICE_LINK_QUEUE-1:0] link_credits;
   logic [SLICES-1:0][SLICE_HUB_QUEUE-1:0]  hub_credits;
   logic [SLICES-1:0]                       link_credit_return;
   logic [SLICES-1:0]                       hub_credit_return;
   logic [SLICES-1:0]                       link_credit_ok;
   logic [SLICES-1:0]                       hub_credit_ok;
-  logic [SLICES-1:0]                       lreq_issue;
-  logic [SLICES-1:0]                       hreq_issue;
+  logic [SLICES-1:0]                       link_sent;       // in the issue register
+  logic [SLICES-1:0]                       hub_sent;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -192,19 +199,19 @@ module request_ingress
         link_credits[k] <= '1;
         hub_credits[k] <= '1;
       end else begin
-        link_credits[k] <= lreq_issue[k] ? link_spent : link_kept;
-        hub_credits[k] <= hreq_issue[k] ? hub_spent : hub_kept;
+        link_credits[k] <= link_sent[k] ? link_spent : link_kept;
+        hub_credits[k] <= hub_sent[k] ? hub_spent : hub_kept;
       end
     end
 
     // A credit is spent in the cycle after its return is registered, one
     // cycle before the count shows it, to shorten the loop through the slice.
-    assign link_credit_ok[k] = link_credits[k][0] || link_credit_return[k];
-    assign hub_credit_ok[k] = hub_credits[k][0] || hub_credit_return[k];
+    assign link_credit_ok[k] = (link_sent[k] ? link_credits[k][1] : link_credits[k][0]) || link_credit_return[k];
+    assign hub_credit_ok[k] = (hub_sent[k] ? hub_credits[k][1] : hub_credits[k][0]) || hub_credit_return[k];
 
     credit_overflow : assert property (@(posedge clk) disable iff (!rst_n)
-      !(link_credit_return[k] && !lreq_issue[k] && link_credits[k][SLICE_LINK_QUEUE-1])
-      && !(hub_credit_return[k] && !hreq_issue[k] && hub_credits[k][SLICE_HUB_QUEUE-1]));
+      !(link_credit_return[k] && !link_sent[k] && link_credits[k][SLICE_LINK_QUEUE-1])
+      && !(hub_credit_return[k] && !hub_sent[k] && hub_credits[k][SLICE_HUB_QUEUE-1]));
   end
 
   // SLOT ELIGIBILITY
@@ -234,21 +241,27 @@ module request_ingress
 
   // ISSUE WINDOW OF EACH LINK PORT
   // Either of the two oldest requests of a port may go. The second passes the
-  // first only when it is for another slice.
-  logic [1:0][LINK_DEPTH-1:0] first_pick;
-  logic [1:0][LINK_DEPTH-1:0] second_pick;
-  logic [1:0][LINK_DEPTH-1:0] choice;
-  logic [1:0][LINK_DEPTH-1:0] alternate;
-  logic [1:0][SLICES-1:0]     choice_slice;
-  logic [1:0]                 choice_valid;
+  // first only when it is for another slice. Everything that depends only on
+  // the slots is formed beside the eligibility, which settles last.
+  logic [1:0][LINK_DEPTH-1:0]  first_pick;
+  logic [1:0][LINK_DEPTH-1:0]  second_pick;
+  logic [1:0][SLICES-1:0]      first_slice;
+  logic [1:0][SLICES-1:0]      second_slice;
+  logic [1:0]                  first_ok;
+  logic [1:0]                  second_ok;
+  logic [1:0][SPAGE_BITS-1:0]  first_page;
+  logic [1:0][SPAGE_BITS-1:0]  second_page;
+  logic [1:0][15:0]            first_tag;
+  logic [1:0][15:0]            second_tag;
+  logic [1:0][1:0]             first_class;
+  logic [1:0][1:0]             second_class;
+  logic [1:0][2:0]             first_peer;
+  logic [1:0][2:0]             second_peer;
 
   for (genvar p = 0; p < 2; p++) begin : g_window
     logic [LINK_DEPTH-1:0] port_valid;
     logic [LINK_DEPTH-1:0] port_eligible;
-    logic [SLICES-1:0]     first_slice;
-    logic [SLICES-1:0]     second_slice;
-    logic                  first_ok;
-    logic                  second_ok;
+    logic                  second_elsewhere;
 
     assign port_valid = slot_valid[p*LINK_DEPTH +: LINK_DEPTH];
     assign port_eligible = eligible[p*LINK_DEPTH +: LINK_DEPTH];
@@ -264,49 +277,111 @@ module request_ingress
         second_pick[p][i] = port_valid[i] && (ahead != '0) && ((ahead & (ahead - 1'b1)) == '0);
       end
 
-      first_slice = '0;
-      second_slice = '0;
+      first_slice[p] = '0;
+      second_slice[p] = '0;
+      first_page[p] = '0;
+      second_page[p] = '0;
+      first_tag[p] = '0;
+      second_tag[p] = '0;
+      first_class[p] = '0;
+      second_class[p] = '0;
+      first_peer[p] = '0;
+      second_peer[p] = '0;
       for (int i = 0; i < LINK_DEPTH; i++) begin
-        first_slice = first_slice | ({SLICES{first_pick[p][i]}} & slot_slice[p*LINK_DEPTH+i]);
-        second_slice = second_slice | ({SLICES{second_pick[p][i]}} & slot_slice[p*LINK_DEPTH+i]);
+        if (first_pick[p][i]) begin
+          first_slice[p] = first_slice[p] | slot_slice[p*LINK_DEPTH+i];
+          first_page[p] = first_page[p] | link_slot_page[p*LINK_DEPTH+i];
+          first_tag[p] = first_tag[p] | link_slot_tag[p*LINK_DEPTH+i];
+          first_class[p] = first_class[p] | link_slot_class[p*LINK_DEPTH+i];
+          first_peer[p] = first_peer[p] | link_slot_peer[p*LINK_DEPTH+i];
+        end
+        if (second_pick[p][i]) begin
+          second_slice[p] = second_slice[p] | slot_slice[p*LINK_DEPTH+i];
+          second_page[p] = second_page[p] | link_slot_page[p*LINK_DEPTH+i];
+          second_tag[p] = second_tag[p] | link_slot_tag[p*LINK_DEPTH+i];
+          second_class[p] = second_class[p] | link_slot_class[p*LINK_DEPTH+i];
+          second_peer[p] = second_peer[p] | link_slot_peer[p*LINK_DEPTH+i];
+        end
       end
     end
 
-    assign first_ok = |(first_pick[p] & port_eligible);
-    assign second_ok = (|(second_pick[p] & port_eligible)) && !(|(second_slice & first_slice));
-
-    assign choice[p] = first_ok ? first_pick[p] : (second_ok ? second_pick[p] : '0);
-    assign alternate[p] = (first_ok && second_ok) ? second_pick[p] : '0;
-    assign choice_slice[p] = first_ok ? first_slice : second_slice;
-    assign choice_valid[p] = first_ok || second_ok;
+    assign second_elsewhere = !(|(second_slice[p] & first_slice[p]));
+    assign first_ok[p] = |(first_pick[p] & port_eligible);
+    assign second_ok[p] = (|(second_pick[p] & port_eligible)) && second_elsewhere;
   end
 
   // CROSSBAR
   // When both ports choose one slice the older request wins, and the other
   // port falls back to its second request, which is always for another slice.
-  logic                       conflict;
-  logic                       port0_older;
-  logic [1:0][LINK_DEPTH-1:0] link_issue;
+  // Clash and age are formed for each pairing of the two picks of each port,
+  // and the choice only selects among them.
+  logic [1:0][1:0] clash;            // [port 0 pick][port 1 pick], 0 first, 1 second
+  logic [1:0][1:0] port0_ahead;
+  logic [1:0][1:0][LINK_DEPTH-1:0] picks;
+  logic [1:0][1:0][SLICES-1:0]     pick_slice;
+
+  assign picks = {second_pick[1], first_pick[1], second_pick[0], first_pick[0]};
+  assign pick_slice = {second_slice[1], first_slice[1], second_slice[0], first_slice[0]};
 
   always_comb begin
-    port0_older = 1'b0;
-    for (int i = 0; i < LINK_DEPTH; i++) begin
-      for (int j = 0; j < LINK_DEPTH; j++) begin
-        if (choice[0][i] && choice[1][j] && older[i][LINK_DEPTH+j]) begin
-          port0_older = 1'b1;
+    for (int a = 0; a < 2; a++) begin
+      for (int b = 0; b < 2; b++) begin
+        clash[a][b] = |(pick_slice[0][a] & pick_slice[1][b]);
+        port0_ahead[a][b] = 1'b0;
+        for (int i = 0; i < LINK_DEPTH; i++) begin
+          for (int j = 0; j < LINK_DEPTH; j++) begin
+            if (picks[0][a][i] && picks[1][b][j] && older[i][LINK_DEPTH+j]) begin
+              port0_ahead[a][b] = 1'b1;
+            end
+          end
         end
       end
     end
   end
 
-  assign conflict = choice_valid[0] && choice_valid[1] && (|(choice_slice[0] & choice_slice[1]));
-  assign link_issue[0] = (!conflict || port0_older) ? choice[0] : alternate[0];
-  assign link_issue[1] = (!conflict || !port0_older) ? choice[1] : alternate[1];
+  logic [1:0] choose_first;
+  logic [1:0] choose_second;
+  logic       conflict;
+  logic       port0_older;
+  logic [1:0] keep_choice;
+  logic [1:0] take_first;
+  logic [1:0] take_second;
+  logic [1:0][LINK_DEPTH-1:0] link_issue;
+
+  assign choose_first = first_ok;
+  assign choose_second = ~first_ok & second_ok;
+
+  always_comb begin
+    conflict = 1'b0;
+    port0_older = 1'b0;
+    for (int a = 0; a < 2; a++) begin
+      for (int b = 0; b < 2; b++) begin
+        logic both;
+
+        both = (a == 0 ? choose_first[0] : choose_second[0]) && (b == 0 ? choose_first[1] : choose_second[1]);
+        conflict = conflict | (both && clash[a][b]);
+        port0_older = port0_older | (both && port0_ahead[a][b]);
+      end
+    end
+  end
+
+  assign keep_choice[0] = !conflict || port0_older;
+  assign keep_choice[1] = !conflict || !port0_older;
+
+  for (genvar p = 0; p < 2; p++) begin : g_take
+    assign take_first[p] = keep_choice[p] && choose_first[p];
+    assign take_second[p] = keep_choice[p] ? choose_second[p] : (first_ok[p] && second_ok[p]);
+    assign link_issue[p] = ({LINK_DEPTH{take_first[p]}} & first_pick[p]) | ({LINK_DEPTH{take_second[p]}} & second_pick[p]);
+  end
 
   // HUB STEERING
   // Hub notices are all writes and leave in order.
-  logic [HUB_DEPTH-1:0] hub_first;
-  logic [HUB_DEPTH-1:0] hub_issue;
+  logic [HUB_DEPTH-1:0]  hub_first;
+  logic [HUB_DEPTH-1:0]  hub_issue;
+  logic                  hub_issue_any;
+  logic [SLICES-1:0]     hub_first_slice;
+  logic [SPAGE_BITS-1:0] hub_first_page;
+  logic [15:0]           hub_first_tag;
 
   always_comb begin
     for (int i = 0; i < HUB_DEPTH; i++) begin
@@ -317,66 +392,35 @@ module request_ingress
       end
       hub_first[i] = slot_valid[LINK_SLOTS+i] && (ahead == '0);
     end
+
+    hub_first_slice = '0;
+    hub_first_page = '0;
+    hub_first_tag = '0;
+    for (int i = 0; i < HUB_DEPTH; i++) begin
+      if (hub_first[i]) begin
+        hub_first_slice = hub_first_slice | hub_slot_slice[i];
+        hub_first_page = hub_first_page | hub_slot_page[i];
+        hub_first_tag = hub_first_tag | hub_slot_tag[i];
+      end
+    end
   end
 
   assign hub_issue = hub_first & eligible[LINK_SLOTS +: HUB_DEPTH];
+  assign hub_issue_any = |hub_issue;
   assign issued = {hub_issue, link_issue[1], link_issue[0]};
 
-  // ISSUED REQUEST FIELDS
-  logic [1:0]                 port_issue;
-  logic [1:0][SLICES-1:0]     port_slice;
-  logic [1:0][SPAGE_BITS-1:0] port_page;
-  logic [1:0][15:0]           port_tag;
-  logic [1:0][1:0]            port_class;
-  logic [1:0][2:0]            port_peer;
-  logic                       hub_issue_any;
-  logic [SLICES-1:0]          hub_issue_slice;
-  logic [SPAGE_BITS-1:0]      hub_issue_page;
-  logic [15:0]                hub_issue_tag;
+  // ONE LINK REQUEST PER SLICE
+  logic [1:0]             port_issue;
+  logic [1:0][SLICES-1:0] port_slice;
 
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      port_issue[p] = |link_issue[p];
-      port_slice[p] = '0;
-      port_page[p] = '0;
-      port_tag[p] = '0;
-      port_class[p] = '0;
-      port_peer[p] = '0;
-      for (int i = 0; i < LINK_DEPTH; i++) begin
-        if (link_issue[p][i]) begin
-          port_slice[p] = port_slice[p] | link_slot_slice[p*LINK_DEPTH+i];
-          port_page[p] = port_page[p] | link_slot_page[p*LINK_DEPTH+i];
-          port_tag[p] = port_tag[p] | link_slot_tag[p*LINK_DEPTH+i];
-          port_class[p] = port_class[p] | link_slot_class[p*LINK_DEPTH+i];
-          port_peer[p] = port_peer[p] | link_slot_peer[p*LINK_DEPTH+i];
-        end
-      end
-    end
-
-    hub_issue_any = |hub_issue;
-    hub_issue_slice = '0;
-    hub_issue_page = '0;
-    hub_issue_tag = '0;
-    for (int i = 0; i < HUB_DEPTH; i++) begin
-      if (hub_issue[i]) begin
-        hub_issue_slice = hub_issue_slice | hub_slot_slice[i];
-        hub_issue_page = hub_issue_page | hub_slot_page[i];
-        hub_issue_tag = hub_issue_tag | hub_slot_tag[i];
-      end
-    end
+  for (genvar p = 0; p < 2; p++) begin : g_port
+    assign port_issue[p] = take_first[p] || take_second[p];
+    assign port_slice[p] = take_first[p] ? first_slice[p] : second_slice[p];
   end
 
-  // CREDIT SPENDING
-  logic [SLICES-1:0] from_port0;
-  logic [SLICES-1:0] from_port1;
-
-  for (genvar k = 0; k < SLICES; k++) begin : g_spend
-    assign from_port0[k] = port_issue[0] && port_slice[0][k];
-    assign from_port1[k] = port_issue[1] && port_slice[1][k];
-    assign lreq_issue[k] = from_port0[k] || from_port1[k];
-    assign hreq_issue[k] = hub_issue_any && hub_issue_slice[k];
-
-    one_link_request_per_slice : assert property (@(posedge clk) disable iff (!rst_n) !(from_port0[k] && from_port1[k]));
+  for (genvar k = 0; k < SLICES; k++) begin : g_one_request
+    one_link_request_per_slice : assert property (@(posedge clk) disable iff (!rst_n)
+      !(port_issue[0] && port_slice[0][k] && port_issue[1] && port_slice[1][k]));
   end
 
   // ISSUE REGISTERS
@@ -398,23 +442,25 @@ module request_ingress
     end
   end
 
+  // A port's fields load whenever it has a choice, also when the crossbar
+  // holds it back, since issue_valid alone marks a request.
   for (genvar p = 0; p < 2; p++) begin : g_issue_fields
     always_ff @(posedge clk) begin
-      if (port_issue[p]) begin
+      if (first_ok[p] || second_ok[p]) begin
         issue_slice[p] <= port_slice[p];
-        issue_page[p] <= port_page[p];
-        issue_tag[p] <= port_tag[p];
-        issue_class[p] <= port_class[p];
-        issue_peer[p] <= port_peer[p];
+        issue_page[p] <= take_first[p] ? first_page[p] : second_page[p];
+        issue_tag[p] <= take_first[p] ? first_tag[p] : second_tag[p];
+        issue_class[p] <= take_first[p] ? first_class[p] : second_class[p];
+        issue_peer[p] <= take_first[p] ? first_peer[p] : second_peer[p];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (hub_issue_any) begin
-      issue_slice[2] <= hub_issue_slice;
-      issue_page[2] <= hub_issue_page;
-      issue_tag[2] <= hub_issue_tag;
+      issue_slice[2] <= hub_first_slice;
+      issue_page[2] <= hub_first_page;
+      issue_tag[2] <= hub_first_tag;
     end
   end
 
@@ -427,6 +473,8 @@ module request_ingress
     assign second_port = issue_valid[1] && issue_slice[1][k];
     assign to_link_queue = (issue_valid[0] && issue_slice[0][k]) || second_port;
     assign to_hub_queue = issue_valid[2] && issue_slice[2][k];
+    assign link_sent[k] = to_link_queue;
+    assign hub_sent[k] = to_hub_queue;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
