@@ -15,7 +15,7 @@ module merge_queue #(
 
   localparam int PTR_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
 
-  logic [PTR_BITS-1:0]   write_ptr;
+  logic [DEPTH-1:0]      write_select;           // one-hot
   logic [PTR_BITS-1:0]   read_ptr;
   logic [DEPTH-1:0]      count;                  // thermometer code
   logic [DEPTH-1:0]      count_pushed;
@@ -24,18 +24,19 @@ module merge_queue #(
 
   // POINTERS
   // A push comes from a slice's output across the die, so it only steers a
-  // shift of the thermometer count.
+  // shift of the thermometer count and meets a one-hot write select at the
+  // entry's clock gate.
   assign count_pushed = pop ? count : {count[DEPTH-2:0], 1'b1};
   assign count_kept = pop ? count >> 1 : count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= '0;
+      write_select <= DEPTH'(1);
       read_ptr <= '0;
       count <= '0;
     end else begin
       if (push) begin
-        write_ptr <= (write_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (pop) begin
         read_ptr <= (read_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
@@ -51,7 +52,7 @@ module merge_queue #(
 
     clock_gate u_gate (
       .clk      (clk),
-      .enable   (push && (write_ptr == PTR_BITS'(i))),
+      .enable   (push && write_select[i]),
       .scan_en  (scan_en),
       .gated_clk(entry_clk)
     );

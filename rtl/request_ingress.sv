@@ -162,26 +162,16 @@ module request_ingress
   // SLICE CREDITS
   // Each count is a thermometer code, one bit per queue entry. A request
   // leaves the count one edge after its issue, from the issue register, and
-  // until then credit_ok looks one bit higher. The count thus never waits on
-  // the issue select, which settles last.
+  // until then credit_ok looks one bit higher. A returned credit enters the
+  // count straight from the slice's pin. The count thus never waits on the
+  // issue select, which settles last, and the select starts from the count
+  // alone.
   logic [SLICES-1:0][SLICE_LINK_QUEUE-1:0] link_credits;
   logic [SLICES-1:0][SLICE_HUB_QUEUE-1:0]  hub_credits;
-  logic [SLICES-1:0]                       link_credit_return;
-  logic [SLICES-1:0]                       hub_credit_return;
   logic [SLICES-1:0]                       link_credit_ok;
   logic [SLICES-1:0]                       hub_credit_ok;
   logic [SLICES-1:0]                       link_sent;       // in the issue register
   logic [SLICES-1:0]                       hub_sent;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      link_credit_return <= '0;
-      hub_credit_return <= '0;
-    end else begin
-      link_credit_return <= lreq_credit;
-      hub_credit_return <= hreq_credit;
-    end
-  end
 
   for (genvar k = 0; k < SLICES; k++) begin : g_credit
     logic [SLICE_LINK_QUEUE-1:0] link_kept;
@@ -189,10 +179,10 @@ module request_ingress
     logic [SLICE_HUB_QUEUE-1:0]  hub_kept;
     logic [SLICE_HUB_QUEUE-1:0]  hub_spent;
 
-    assign link_kept = link_credit_return[k] ? {link_credits[k][SLICE_LINK_QUEUE-2:0], 1'b1} : link_credits[k];
-    assign link_spent = link_credit_return[k] ? link_credits[k] : link_credits[k] >> 1;
-    assign hub_kept = hub_credit_return[k] ? {hub_credits[k][SLICE_HUB_QUEUE-2:0], 1'b1} : hub_credits[k];
-    assign hub_spent = hub_credit_return[k] ? hub_credits[k] : hub_credits[k] >> 1;
+    assign link_kept = lreq_credit[k] ? {link_credits[k][SLICE_LINK_QUEUE-2:0], 1'b1} : link_credits[k];
+    assign link_spent = lreq_credit[k] ? link_credits[k] : link_credits[k] >> 1;
+    assign hub_kept = hreq_credit[k] ? {hub_credits[k][SLICE_HUB_QUEUE-2:0], 1'b1} : hub_credits[k];
+    assign hub_spent = hreq_credit[k] ? hub_credits[k] : hub_credits[k] >> 1;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -204,14 +194,12 @@ module request_ingress
       end
     end
 
-    // A credit is spent in the cycle after its return is registered, one
-    // cycle before the count shows it, to shorten the loop through the slice.
-    assign link_credit_ok[k] = (link_sent[k] ? link_credits[k][1] : link_credits[k][0]) || link_credit_return[k];
-    assign hub_credit_ok[k] = (hub_sent[k] ? hub_credits[k][1] : hub_credits[k][0]) || hub_credit_return[k];
+    assign link_credit_ok[k] = link_sent[k] ? link_credits[k][1] : link_credits[k][0];
+    assign hub_credit_ok[k] = hub_sent[k] ? hub_credits[k][1] : hub_credits[k][0];
 
     credit_overflow : assert property (@(posedge clk) disable iff (!rst_n)
-      !(link_credit_return[k] && !link_sent[k] && link_credits[k][SLICE_LINK_QUEUE-1])
-      && !(hub_credit_return[k] && !hub_sent[k] && hub_credits[k][SLICE_HUB_QUEUE-1]));
+      !(lreq_credit[k] && !link_sent[k] && link_credits[k][SLICE_LINK_QUEUE-1])
+      && !(hreq_credit[k] && !hub_sent[k] && hub_credits[k][SLICE_HUB_QUEUE-1]));
   end
 
   // SLOT ELIGIBILITY
