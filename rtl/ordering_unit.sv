@@ -183,8 +183,10 @@ module ordering_unit
     end
   end
 
+  // The fields load whenever the port is ready, so the port's valid reaches
+  // only ack_valid_q. Every use of them waits on ack_valid_q.
   always_ff @(posedge clk) begin
-    if (ack_fire) begin
+    if (link_ack_ready) begin
       ack_page <= link_ack_data[INV_PAGE_LSB +: PAGE_BITS];
       ack_slice <= link_ack_data[INV_SLICE_LSB +: 3];
       ack_entry <= link_ack_data[INV_ENTRY_LSB +: ENTRY_BITS];

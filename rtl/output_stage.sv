@@ -1,4 +1,4 @@
-// Two-entry output register for a valid/ready port.
+// Two-entry output queue for a valid/ready port.
 module output_stage #(
   parameter int WIDTH = 8
 ) (
@@ -13,43 +13,53 @@ module output_stage #(
   output logic [WIDTH-1:0] out_data
 );
 
-  // The second entry takes a push made while the port stalls, so the ready
-  // input only steers these flops and never reaches the logic in front.
-  logic             main_valid;
-  logic [WIDTH-1:0] main_data;
-  logic             skid_valid;
-  logic [WIDTH-1:0] skid_data;
-  logic             main_free;
+  // The port's ready moves only the read side (three flops). The entries are
+  // written from the push side alone, and the read select picks the head on
+  // the way to the port.
+  logic [1:0]       entry_valid;
+  logic [WIDTH-1:0] entry_data [2];
+  logic             write_select;
+  logic             read_select;
+  logic             pop;
 
-  assign main_free = !main_valid || out_ready;
-  assign can_push = !skid_valid;
+  assign pop = out_valid && out_ready;
+  assign can_push = !(&entry_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      main_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (main_free) begin
-      main_valid <= skid_valid || push;
-      skid_valid <= 1'b0;
-    end else if (push) begin
-      skid_valid <= 1'b1;
+      entry_valid <= '0;
+      write_select <= 1'b0;
+      read_select <= 1'b0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (push && write_select == 1'(i)) begin
+          entry_valid[i] <= 1'b1;
+        end else if (pop && read_select == 1'(i)) begin
+          entry_valid[i] <= 1'b0;
+        end
+      end
+      if (push) begin
+        write_select <= !write_select;
+      end
+      if (pop) begin
+        read_select <= !read_select;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (main_free) begin
-      main_data <= skid_valid ? skid_data : push_data;
+  // ENTRIES
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (push && write_select == 1'(i)) begin
+        entry_data[i] <= push_data;
+      end
     end
   end
 
-  // An empty second entry follows the push data, so out_ready steers only the main entry.
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_data <= push_data;
-    end
-  end
+  assign out_valid = entry_valid[read_select] && port_enable;
+  assign out_data = entry_data[read_select];
 
-  assign out_valid = main_valid && port_enable;
-  assign out_data = main_data;
+  // The sender waits on can_push, so a push always meets a free entry.
+  push_free : assert property (@(posedge clk) disable iff (!rst_n) push |-> !entry_valid[write_select]);
 
 endmodule
