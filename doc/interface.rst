@@ -483,7 +483,8 @@ node passes packets in order and keeps the two flits of a packet together.
      - ring
      - RO
      - 0
-     - [1:0] core resets seen since the ring reset, modulo 4
+     - [1:0] core resets since both resets were last taken together, as at
+       power-on, modulo 4
    * - 0x10
      - THRESHOLD
      - core
@@ -563,15 +564,9 @@ two bits wide, the system must still discard acknowledgments older than three
 core resets, and those in flight across a ring reset taken together with a
 core reset. The core loads the epoch only while it is in reset.
 
-A ring reset alone reloads the ring side's count from the core's copy, so
+A ring reset alone reloads the ring side's epoch from the core's copy, so
 RESET_EPOCH reads the core's copy and the next core reset advances past it.
-Power-on, or both resets together, start the count at 0. This is the
-behavior of the delivered block, which the ECO epoch_reload gives. The
-frozen RTL restarted the count at 0 after a ring reset alone. There,
-RESET_EPOCH read 0 while invalidations carried the core's copy, and the
-first core reset after it gave epoch 1, whatever the core's copy was, so
-the system had to discard every acknowledgment in flight across that core
-reset.
+Power-on, or both resets together, start the epoch at 0.
 
 The ring-to-core handshake survives either reset alone without a phantom or
 repeated access. No port accepts a transfer while the logic behind it is in

@@ -150,11 +150,13 @@ module ring_node
 
   // The epoch advances as the core reset begins, so that it has settled before the core leaves reset.
   // core_reset_done falls asynchronously, hence the extra stage before the edge is taken.
+  // A ring reset alone reloads the core's copy, so that the next core reset moves past the epoch that
+  // acknowledgments in flight carry. rst_n clears core_reset_done, so power-on or both resets start at 0.
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
       core_reset_done_delayed <= 1'b0;
       core_reset_done_previous <= 1'b0;
-      epoch <= 2'd0;
+      epoch <= core_reset_done ? reset_epoch : 2'd0;
     end else begin
       core_reset_done_delayed <= core_reset_done;
       core_reset_done_previous <= core_reset_done_delayed;
@@ -289,5 +291,20 @@ module ring_node
     .stray_ack_event    (stray_ack_event),
     .unknown_op_event   (unknown_op_event)
   );
+
+`ifndef SYNTHESIS
+  // CHECKS
+  // The core's copy crosses to ring_clk as a static value. The core loads it only while in reset, and
+  // rst_n clears core_reset_done at once, so the copy must hold while core_reset_done stays high. The
+  // check waits until rst_n has been seen low once.
+  logic reset_seen = 1'b0;
+
+  always @(posedge ring_clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  epoch_copy_static: assert property (@(posedge ring_clk) disable iff (!reset_seen)
+    (core_reset_done && $past(core_reset_done)) |-> (reset_epoch == $past(reset_epoch)));
+`endif
 
 endmodule

@@ -141,9 +141,10 @@ package rre_ref_pkg;
       epoch = ring_epoch;
     endfunction
 
+    // The ring side reloads the core's copy. With both resets the power-on learning takes over.
     function void ring_reset();
       sensor_cfg = 8'h00;
-      ring_epoch = 2'd0;
+      ring_epoch = epoch;
     endfunction
 
     // The power-on reset takes both resets, so the ring may count the core reset or not.
