@@ -18,7 +18,6 @@ include flow/handoff.mk
 include tb/bench.mk
 include formal/model.mk
 include tests/tests.mk
-include eco/epoch_reload/eco.mk
 
 # HELP
 help:

@@ -3,20 +3,11 @@
 # parasitics and constraints, the slice's and the sensor's views, and the
 # slice's budgets (its SDC). Everything is copied into one folder.
 HANDOFF ?= $(BUILD)/handoff
+TOP_VIEW_DIR = $(TOP_BUILD)/views
 
-# DELIVERED TOP
-# Integration takes the ECO's edit of the frozen top's routed database, and the top's views,
-# netlist, parasitics and constraints are written from it.
-HANDOFF_TOP = $(BUILD)/eco/epoch_reload/layout
-HANDOFF_TOP_LAYOUT = $(HANDOFF_TOP)/eco.odb $(HANDOFF_TOP)/eco.spef $(HANDOFF_TOP)/eco.v
-HANDOFF_TOP_ENV = LAYOUT_DB=$(HANDOFF_TOP)/eco.odb LAYOUT_SPEF=$(HANDOFF_TOP)/eco.spef \
-  LAYOUT_NETLIST=$(HANDOFF_TOP)/eco.v
-TOP_VIEW_DIR = $(HANDOFF_TOP)/views
-
-$(TOP_VIEW_DIR)/methone_rre_%.lib: $(HANDOFF_TOP)/eco.odb flow/methone_rre/views.tcl \
+$(TOP_VIEW_DIR)/methone_rre_%.lib: $(TOP_BUILD)/final/final.odb flow/methone_rre/views.tcl \
   $(SLICE_VIEWS)/rre_slice_%.lib constraints/methone_rre.sdc
-	@$(TOP_ENV) $(HANDOFF_TOP_ENV) VIEW_DIR=$(TOP_VIEW_DIR) VIEW_CORNER=$* \
-	  scripts/run_stage.sh $(TOP_VIEW_DIR) views_$* $(PNR_RUN) flow/methone_rre/views.tcl
+	@$(TOP_ENV) VIEW_CORNER=$* scripts/run_stage.sh $(TOP_VIEW_DIR) views_$* $(PNR_RUN) flow/methone_rre/views.tcl
 
 $(TOP_VIEW_DIR)/methone_rre.lef: $(TOP_VIEW_DIR)/methone_rre_ss.lib
 
@@ -33,11 +24,11 @@ MODE_SDC_CHECKS = $(MODE_SDCS:.sdc=.checked)
 
 # The top takes the slice's own views at each corner, not the budget view, and no more
 # threads than the other sessions.
-TOP_MODE_ENV = $(TOP_ENV) $(HANDOFF_TOP_ENV) THREADS=$(PNR_THREADS) \
+TOP_MODE_ENV = $(TOP_ENV) THREADS=$(PNR_THREADS) \
   CORNER_VIEWS="$(SLICE_VIEWS)/rre_slice_%.lib views/droop_temp_sensor_%.lib"
 
 # With AS_BUILT=1 the built layouts and views are taken as they stand.
-TOP_MODE_INPUTS = $(if $(AS_BUILT),,$(HANDOFF_TOP_LAYOUT) $(SLICE_VIEW_LIBS))
+TOP_MODE_INPUTS = $(if $(AS_BUILT),,$(TOP_BUILD)/final/final.odb $(TOP_BUILD)/final/final.spef $(SLICE_VIEW_LIBS))
 SLICE_MODE_INPUTS = $(if $(AS_BUILT),,$(SLICE_BUILD)/final/final.odb $(SLICE_BUILD)/final/final.spef)
 
 # write_mode_sdc ENVIRONMENT
@@ -78,7 +69,7 @@ handoff-sdc: $(MODE_SDC_CHECKS)
 	@mkdir -p $(HANDOFF)
 	cp $(MODE_SDCS) $(HANDOFF)/
 
-HANDOFF_FILES = $(HANDOFF_TOP)/eco.gds $(HANDOFF_TOP_LAYOUT) \
+HANDOFF_FILES = $(TOP_BUILD)/final/final.gds $(TOP_BUILD)/final/final.v $(TOP_BUILD)/final/final.spef \
   $(TOP_VIEW_DIR)/methone_rre.lef $(foreach corner,ss tt ff,$(TOP_VIEW_DIR)/methone_rre_$(corner).lib) \
   $(SLICE_VIEWS)/rre_slice.lef $(SLICE_VIEWS)/rre_slice.gds \
   $(foreach corner,ss tt ff,$(SLICE_VIEWS)/rre_slice_$(corner).lib) \
@@ -87,12 +78,11 @@ HANDOFF_FILES = $(HANDOFF_TOP)/eco.gds $(HANDOFF_TOP_LAYOUT) \
   views/droop_temp_sensor.lef $(wildcard views/droop_temp_sensor_*.lib) models/droop_temp_sensor.sv
 
 .PHONY: views
-views: final-rre_slice views-rre_slice final-methone_rre eco-epoch_reload-layout $(HANDOFF_FILES) \
-  $(MODE_SDC_CHECKS)
+views: final-rre_slice views-rre_slice final-methone_rre $(HANDOFF_FILES) $(MODE_SDC_CHECKS)
 	@mkdir -p $(HANDOFF)
-	cp $(HANDOFF_TOP)/eco.gds $(HANDOFF)/methone_rre.gds
-	cp $(HANDOFF_TOP)/eco.v $(HANDOFF)/methone_rre.v
-	cp $(HANDOFF_TOP)/eco.spef $(HANDOFF)/methone_rre.spef
+	cp $(TOP_BUILD)/final/final.gds $(HANDOFF)/methone_rre.gds
+	cp $(TOP_BUILD)/final/final.v $(HANDOFF)/methone_rre.v
+	cp $(TOP_BUILD)/final/final.spef $(HANDOFF)/methone_rre.spef
 	cp $(SLICE_BUILD)/final/final.v $(HANDOFF)/rre_slice.v
 	cp $(SLICE_BUILD)/final/final.spef $(HANDOFF)/rre_slice.spef
 	cp $(TOP_VIEW_DIR)/methone_rre.lef $(TOP_VIEW_DIR)/methone_rre_*.lib $(HANDOFF)/
@@ -103,7 +93,7 @@ views: final-rre_slice views-rre_slice final-methone_rre eco-epoch_reload-layout
 
 # HAND-OFF READ-BACK
 # The files of the hand-off folder, read back in fresh sessions as an integrator would take
-# them: the abstracts and the delivered top's DEF in the router, each level's netlist, SPEF and
+# them: the abstracts and the top's routed DEF in the router, each level's netlist, SPEF and
 # mode SDCs in the timer, the Liberty views of all corners against the abstracts' pins, and
 # the top GDS in KLayout. Each session must reach its closing line, and the timer's sessions
 # must find every object that the SDC names. With AS_BUILT=1 the hand-off folder is read as it
@@ -111,7 +101,7 @@ views: final-rre_slice views-rre_slice final-methone_rre eco-epoch_reload-layout
 READBACK ?= $(BUILD)/handoff_readback
 READBACK_SCRIPT = scripts/handoff_readback.tcl
 READBACK_ENV = HANDOFF=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(PNR_THREADS) \
-  LOG_DIR=$(READBACK) TOP_DEF=$(HANDOFF_TOP)/eco.def
+  LOG_DIR=$(READBACK) TOP_DEF=$(TOP_BUILD)/final/final.def
 
 # readback NAME, ENVIRONMENT
 define readback

@@ -65,12 +65,6 @@ step slice_equivalence make equiv-rre_slice-placed
 step slice_placed make place-rre_slice
 step slice_early signoff run signoff/rre_slice.toml --early build/rre_slice/place/placed.def --out "$CI_DIR/signoff_slice_early"
 
-# ECO BENCH
-# The epoch_reload ECO's patched sources, with the ECO's own testbench, after the base runs.
-step eco_sources make eco-epoch_reload-src
-step eco_function signoff run signoff/methone_rre_epoch_reload.toml -j 4 --only lock,design,bench \
-  --out "$CI_DIR/signoff_eco_function"
-
 # TOP ON THE SLICE'S VIEWS
 # The slice's remaining stages take about two minutes, so the top is placed on
 # real views and its floorplan is checked as placed.

@@ -44,12 +44,6 @@ step slice_signoff signoff run signoff/rre_slice.toml
 step top_signoff signoff run signoff/methone_rre.toml
 step ir_split make ir-split
 
-# ECO
-# The frozen top's routed database, edited by the epoch reload ECO, and its own sign-off.
-step eco_epoch_reload make eco-epoch_reload
-step eco_epoch_reload_checks make eco-epoch_reload-checks
-step eco_epoch_reload_signoff signoff run signoff/methone_rre_epoch_reload.toml
-
 echo
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failed_steps[*]}"

@@ -25,36 +25,26 @@ if {[info exists ::env(CORNER_VIEWS)]} {
   }
 }
 
-# LAYOUT
-# LAYOUT_DB, LAYOUT_SPEF and LAYOUT_NETLIST name another layout than the final stage's, such as
-# an ECO's.
-proc layout_file {name default} {
-  expr {[info exists ::env($name)] ? $::env($name) : $default}
-}
-set layout_db [layout_file LAYOUT_DB $build_dir/final/final.odb]
-set layout_spef [layout_file LAYOUT_SPEF $build_dir/final/final.spef]
-set layout_netlist [layout_file LAYOUT_NETLIST $build_dir/final/final.v]
-
 # READ-BACK
 # An object that the netlist lacks is only a warning here, which the make rule finds in the log.
 if {[info exists ::env(CHECK_SDC)]} {
-  read_verilog $layout_netlist
+  read_verilog $build_dir/final/final.v
   link_design $design
   read_sdc $::env(CHECK_SDC)
   set clock_count [llength [all_clocks]]
   if {$clock_count == 0} {
     error "$::env(CHECK_SDC) defines no clock"
   }
-  puts "read back $::env(CHECK_SDC) on $layout_netlist: $clock_count clocks"
+  puts "read back $::env(CHECK_SDC) on $build_dir/final/final.v: $clock_count clocks"
   exit
 }
 
 # FINAL LAYOUT
 # The database is never written. Parasitics come first, so that the mean arrivals are those
 # of the extracted tree.
-read_db $layout_db
+read_db $build_dir/final/final.odb
 foreach corner $corners {
-  read_spef -corner $corner $layout_spef
+  read_spef -corner $corner $build_dir/final/final.spef
 }
 
 # ONE MODE

@@ -77,6 +77,12 @@ from = ["u_ring_node.epoch*"]
 reason = "the ring side's epoch settles within three ring periods of rst_n, and the core loads it only while its own reset is held; the assertion epoch_moves_in_core_reset checks it in every bench run"
 
 [[crossing]]
+scheme = "static"
+from = ["u_ring_node.u_core_regs.reset_epoch*"]
+to = ["u_ring_node.epoch*"]
+reason = "a ring reset reloads the ring side's epoch from the core's copy only while core_reset_done is high, and the copy is loaded only while the core is in reset, which clears core_reset_done at once; the assertion epoch_copy_static checks it in every bench run"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
@@ -179,6 +185,11 @@ says = "unknown control outputs"
 [[fault]]
 patch = "tests/cases/epoch_late_advance.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/epoch_copy_moves.patch"
+command = "make sim NPROC=1 BENCH_RUNS=unknown_opcodes"
+says = "epoch_copy_static"
 
 # Latency bench on an ERROR answered twice
 [[fault]]

@@ -6,23 +6,11 @@ set view $::env(VIEW_CORNER)
 set corners [list [dict get {ss slow tt typical ff fast} $view]]
 set macro_libs [list $build_dir/../rre_slice/views/rre_slice_$view.lib views/droop_temp_sensor_$view.lib]
 set sdc_mode views
-
-# LAYOUT
-# The hand-off's top is the ECO's edit of the final stage, named by LAYOUT_DB and LAYOUT_SPEF.
-if {[info exists ::env(LAYOUT_DB)]} {
-  read_views
-  read_db $::env(LAYOUT_DB)
-  set clock_tree_built 1
-  read_constraints
-  set_propagated_clock [all_clocks]
-  read_spef -corner [lindex $corners 0] $::env(LAYOUT_SPEF)
-} else {
-  open_stage final
-  read_spef -corner [lindex $corners 0] $build_dir/final/final.spef
-}
+open_stage final
+read_spef -corner [lindex $corners 0] $build_dir/final/final.spef
 
 # TIMING VIEW
-set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build_dir/views"}]
+set view_dir $build_dir/views
 file mkdir $view_dir
 write_timing_model -library_name methone_rre_$view -cell_name methone_rre $view_dir/methone_rre_$view.lib
 
