@@ -210,13 +210,11 @@ Third round
        before that reset matches a new collapse of the same page in the same
        entry and releases it early.
      - high
-     - ECO epoch_reload. A ring reset alone reloads the ring side's count
-       from the core's copy, so the next core reset advances past it. The
-       frozen RTL stays as it was, and the interface note (section Resets)
-       gives both behaviors.
-     - bench ``ack_errors`` (epoch across a ring reset alone), patched for
-       the ECO, its assertion ``epoch_copy_static``, and the ECO's sign-off
-       (run r16)
+     - Fixed in the ring node. A ring reset alone reloads the ring side's
+       count from the core's copy, so the next core reset advances past it
+       (interface, section Resets).
+     - bench ``ack_errors`` (epoch across a ring reset alone), the assertion
+       ``epoch_copy_static`` and its planted fault ``epoch_copy_moves``
    * - T2
      - A collapse waits for every earlier response of its slice, READ_HOME
        and ERROR included. A READ_HOME of another page accepted one edge

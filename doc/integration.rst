@@ -2,31 +2,32 @@ Methone-RRE integration
 =======================
 
 Methone-RRE reaches the chip as one hard block, ``methone_rre``, in ASAP7 at
-900 MHz. Inside it are eight instances of the hardened slice ``rre_slice``
-(three SRAMs each) and the droop and temperature sensor ``droop_temp_sensor``.
-Both levels give SIGNOFF PASS on the layouts of run r17, a clean rebuild
-from the RTL with the slice's narrowed collapse hold. The delivered top is
-that layout as the ECO epoch_reload edits it, which gives SIGNOFF PASS under
-its own configuration (run r17). Ports, messages and registers are specified in the interface
-(section Ports), and the budgets are derived in the plan (section Timing
-budgets).
+900 MHz, built from its RTL. Inside it are eight instances of the hardened
+slice ``rre_slice`` (three SRAMs each) and the droop and temperature sensor
+``droop_temp_sensor``. Both levels gave SIGNOFF PASS on the layouts of run
+r17, a clean rebuild from the RTL with the slice's narrowed collapse hold.
+Since then, the ring node reloads the epoch from the core's copy after a
+ring reset alone (section Resets), and the top's layout and sign-off have
+not yet been repeated on that RTL. The layout figures in this note are therefore those
+of runs r17 and r22. Ports, messages and registers are specified in the
+interface (section Ports), and the budgets are derived in the plan (section
+Timing budgets).
 
 Hand-off set
 ------------
 
 ``make views`` copies every file below into ``build/handoff``, and ``make
 handoff-sdc`` writes, checks and copies the four constraint files by mode
-alone. The top is the frozen top's routed database as the ECO epoch_reload
-edits it (14 cells added, 22 nets rerouted, nothing moved), which its own
-sign-off configuration judges. The files of release 1.0 come from the
-release run r22, whose netlists, DEFs and slice views are byte for byte
-those of runs r20 and r21, and whose figures the record check found equal
-to those of run r17. The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C)
+alone. The top's files are written from its own final database. The run
+column names the run that wrote each file of release 1.0 (section Release
+1.0). Those of the release run r22 have netlists, DEFs and slice views byte
+for byte those of runs r20 and r21, and figures that the record check found
+equal to those of run r17. The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C)
 and FF (0.77 V, 0 C), and one set of RC rules serves all three.
 
 ``make handoff-readback`` reads the folder back in fresh sessions, as an
-integrator's tools would take it: the three abstracts and the delivered
-top's routed DEF in the router (eight slices and one sensor bound to the
+integrator's tools would take it: the three abstracts and the top's routed
+DEF in the router (eight slices and one sensor bound to the
 hand-off abstracts), each level's netlist, SPEF and both mode SDCs in the
 timer at SS (every loaded driver annotated, every object of the SDC found),
 the Liberty views of all three corners bound to a probe instance and
@@ -39,12 +40,12 @@ the netlist.
 =====================================  ======================================================  ===========
 File                                   Contents                                                Run
 =====================================  ======================================================  ===========
-``methone_rre.gds``                    the routed top with the slice's GDS in place            r22 (ECO)
-``methone_rre.lef``                    abstract, M1 to M9 blocked over the whole die           r22 (ECO)
-``methone_rre_ss.lib`` (tt, ff)        timing view of each corner, from the extracted layout   r22 (ECO)
-``methone_rre.v``                      final netlist, slices and sensor as instances           r22 (ECO)
-``methone_rre.spef``                   extracted parasitics of the top                         r22 (ECO)
-``methone_rre_func.sdc`` (shift)       constraints of each mode for any timer                  r22 (ECO)
+``methone_rre.gds``                    the routed top with the slice's GDS in place            r22
+``methone_rre.lef``                    abstract, M1 to M9 blocked over the whole die           r22
+``methone_rre_ss.lib`` (tt, ff)        timing view of each corner, from the extracted layout   r22
+``methone_rre.v``                      final netlist, slices and sensor as instances           r22
+``methone_rre.spef``                   extracted parasitics of the top                         r22
+``methone_rre_func.sdc`` (shift)       constraints of each mode for any timer                  r22
 ``methone_rre.sdc``                    the project's constraints (see Constraints)
 ``rre_slice.*``                        the same set for the slice, abstract blocking M1 to M6  r22
 ``droop_temp_sensor.lef``              the sensor's abstract                                   committed
@@ -157,7 +158,7 @@ register again at each corner.
   (plan, section Clocks, resets and modes).
 
 We compared the files of run r17 with the constraints as the sign-off command
-read them at SS (the ECO's edit for the top, the slice's whole run for the
+read them at SS (release 1.0's top, and the slice's whole run for the
 slice), line by line after scaling its nanoseconds to picoseconds. In all four
 files every line matched except for the reference registers, the library
 named for the driving cell and the repeated derates (4 extra lines at the
@@ -184,9 +185,9 @@ reset synchronizer in each domain they reach (interface, section Resets).
   reset get no response or release, and the system must retire them.
 - ``ring_rst_n`` alone returns the ring side and SENSOR_CFG to reset. Core
   registers keep their values and core traffic goes on. The ring side then
-  reloads its epoch count from the core's copy (ECO epoch_reload), so
-  RESET_EPOCH reads the core's copy. ``ring_in_ready`` is low while it is
-  held. The interface gives no minimum length for it.
+  reloads its epoch from the core's copy, so RESET_EPOCH reads the core's
+  copy and the next core reset advances past it. ``ring_in_ready`` is low
+  while it is held. The interface gives no minimum length for it.
 - Leaving ``shift`` needs both resets.
 
 Port budgets
@@ -255,30 +256,28 @@ measured on a tester.
 Sign-off
 --------
 
-The sign-off command (version 1.6d) passed 30 checks at the slice, 32 at
-the top and 33 at the ECO's edit of the top in the release run r22, with
-and without its release bars; in run r17, which wrote the figures, the
-record check had nothing to compare, and the slice's goals check no bound.
-Setup slack at SS was +33.2 ps at the slice, +7.8 ps at the top and +7.8 ps
-with the ECO's edit, and hold slack at FF +8.6 ps, +5.8 ps and
-+5.8 ps. The top's run times the slices and the sensor by their
-Liberty views. Flat timing across both levels is the project's own check
-(setup +3.81 ps at SS and hold +7.33 ps at FF, with or without the ECO's
-edit, run r17). The reports note what the checks left out.
+The sign-off command (version 1.6d) passed 30 checks at the slice and 32 at
+the top in the release run r22, with and without its release bars; in run
+r17, which wrote the figures, the record check had nothing to compare, and
+the slice's goals check no bound. Setup slack at SS was +33.2 ps at the
+slice and +7.8 ps at the top, and hold slack at FF +8.6 ps and +5.8 ps. The
+top's run times the slices and the sensor by their Liberty views. Flat
+timing across both levels is the project's own check (setup +3.81 ps at SS
+and hold +7.33 ps at FF, run r17). The reports note what the checks left
+out. These runs predate the epoch reload in the ring node, and the top has
+not yet been laid out and signed off with it.
 
 ======================  ========================================================================
 Check                   What the reports say
 ======================  ========================================================================
 antenna                 not applicable at either level, because the PDK has no antenna rules
-frozen                  not applicable at the slice and the frozen top; passed at the ECO's
-                        edit (ports, pins, outline, clock tree and placement kept, V7 to
-                        M9 untouched)
+frozen                  not applicable at either level, because neither configuration
+                        freezes the layout
 faults                  passed, each of the project's checks caught its planted bad input
 rebuilt, levels         not applicable at the slice, passed at the top
-goals                   passed at both levels and at the ECO's edit, the outline among them
-                        (run r22)
-record                  passed at both levels and at the ECO's edit in every clean-clone run
-                        from r18 on (18, 19 and 19 items in the release run r22)
+goals                   passed at both levels, the outline among them (run r22)
+record                  passed at both levels in every clean-clone run from r18 on (18 and
+                        19 items in the release run r22)
 DRC                     the SRAMs (slice) and the sensor (top) taken as their LEF pins. The
                         deck ran on 36 of 110 windows of the slice and 271 of 1,352 of the
                         top. Markers of rules that stock blocks also break (12,426 and
@@ -287,10 +286,11 @@ LVS                     ASAP7 has no LVS deck, so metal and vias were traced to 
                         pins and no device was extracted. The top's slices were traced to
                         their pins and not checked inside
 equivalence             compared with ``scan_en`` at 0 only, scan outputs not compared
-crossings               ``shift`` not searched. At the top the ring node's epoch and
-                        ``rst_n`` in ``shift`` are listed with reasons and not verified by
-                        the command; RTL assertions check the epoch's order of events. Gray
-                        coding, pulse widths and data stability are left to the testbench
+crossings               ``shift`` not searched. At the top the ring node's epoch, in both
+                        directions, and ``rst_n`` in ``shift`` are listed with reasons and
+                        not verified by the command; RTL assertions check the epoch's order
+                        of events. Gray coding, pulse widths and data stability are left to
+                        the testbench
 timing                  paths through the SRAMs and the sensor are estimates (typical views
                         only). One set of RC rules serves all corners, and nothing limits fanout
 power, IR               no glitch power (activity without cell delays), static IR drop
@@ -326,15 +326,17 @@ The project's checks on the layouts of run r17, which each later run of
    * - IR drop of both levels together
      - VDD 0.92%, VSS 0.93% (at most 3%), VDD_SENSOR 0.38% (at most 2%)
    * - assertions on the static epoch crossing, in every bench run
-     - hold in all 12 runs, at the base top and in the ECO's patched RTL
+     - hold in all 12 runs
 
 The sign-off command's fault check plants a bad input for each of these
 checks in a copy of the build and passes only when the check prints the
-expected failure (``[[fault]]`` in ``signoff/``, 3 of 3 at the slice and 1 of
-1 at the ECO in run r17, 9 of 9 at the top in run r19). The IR split reads
-both levels' reports, so its two faults ran once outside the whole runs, and
-both were caught (run r15). The top's ninth fault, error_twice, sends an
-ERROR twice, and the latency bench's exactly-once check catches it.
+expected failure (``[[fault]]`` in ``signoff/``, 3 of 3 at the slice in run
+r17, 9 of 9 at the top in run r19). The IR split reads both levels' reports,
+so its two faults ran once outside the whole runs, and both were caught (run
+r15). The top's ninth fault, error_twice, sends an ERROR twice, and the
+latency bench's exactly-once check catches it. Its tenth, epoch_copy_moves,
+changes the core's copy of the epoch while the core runs, and
+``epoch_copy_static`` stops the bench on it.
 
 Estimates
 ---------
@@ -346,3 +348,13 @@ sensor). At TT on the bench workload the top draws 173.7 mW (run r17). Of
 this, 163.9 mW are the eight slices, each counted at the 20.42 mW of its own
 run, and the sensor. Each slice's 20.42 mW include 18.7 mW for its three
 SRAMs.
+
+Release 1.0
+-----------
+
+Release 1.0 delivered the top as an ECO of its routed database
+(epoch_reload), which gave the ring node the epoch reload that the RTL now
+holds. Tag ``v1.0`` keeps that ECO, its layouts and its hand-off, and they
+rebuild from the tag. Run r22 stays the sign-off record of release 1.0. Its
+sign-off can't be repeated under the current lock, because the locked
+testbench is that of release 1.1.

@@ -189,11 +189,12 @@ slice assertions therefore start only after a first reset.
 
 The crossings are the ring-to-core register handshake (held data qualified by
 synchronized toggles), the status read-back, the reset epoch (static while the
-core is out of reset), the droop alarm and the two resets. Each crossing path
-is bounded by a maximum delay of 1.0 ns. Because the droop alarm is
-asynchronous, the sensor view gives it no arc, and its maximum delay starts
-the path at the sensor pin. Sign-off and flat timing both time the path from
-that pin.
+core is out of reset) and the core's copy of it that a ring reset reloads
+(static while the ring side sees the core out of reset), the droop alarm and
+the two resets. Each crossing path is bounded by a maximum delay of 1.0 ns.
+Because the droop alarm is asynchronous, the sensor view gives it no arc,
+and its maximum delay starts the path at the sensor pin. Sign-off and flat
+timing both time the path from that pin.
 
 Timing budgets
 --------------
@@ -502,15 +503,16 @@ Known weaknesses
 - ``RESET_EPOCH`` crosses from ``ring_clk`` to ``clk`` as a static value.
   The ring side advances it within three ``ring_clk`` periods of the falling
   edge of ``rst_n``, and ``rst_n`` must be held at least that long for the
-  core to load a settled value. The sign-off command lists this crossing with
-  its reason and does not verify it. An RTL assertion,
-  ``epoch_moves_in_core_reset``, checks it in every bench run: while the ring
-  side runs, the core sees the value change only inside its own reset, with
-  at least one more edge of that reset to follow. The ECO epoch_reload adds
-  ``epoch_copy_static`` for the way back, the core's copy that a ring reset
-  reloads. Each assertion fails on a planted fault in the sign-off command's
-  fault check. They sample at clock edges, so they check the order of events
-  in simulation, not metastability.
+  core to load a settled value. The sign-off command lists this crossing and
+  the way back with their reasons and does not verify them. An RTL
+  assertion, ``epoch_moves_in_core_reset``, checks it in every bench run:
+  while the ring side runs, the core sees the value change only inside its
+  own reset, with at least one more edge of that reset to follow. A second
+  one, ``epoch_copy_static``, checks the way back: the core's copy, which a
+  ring reset alone reloads, holds while ``core_reset_done`` is high. Each
+  assertion fails on a planted fault in the sign-off command's fault check.
+  They sample at clock edges, so they check the order of events in
+  simulation, not metastability.
 - The sensor views give the same delays at all corners. The sign-off command
   therefore marks the paths through the sensor as estimates, and the
   constraints give it the derate of a typical-only view.
