@@ -158,3 +158,39 @@ worst-path-methone_rre: scripts/path_geometry.py
 	  --group clk --def $(TOP_BUILD)/final/final.def --netlist $(TOP_NETLIST) \
 	  > $(TOP_BUILD)/final/worst_path.txt
 	@cat $(TOP_BUILD)/final/worst_path.txt
+
+# LAYOUT MEASUREMENT
+# Setup by kind of path, the worst endpoints by register class with their length against the
+# distance of their ends, the top's side of the release paths and the cells that the layout
+# added, for the top of any build folder. It builds nothing and writes only into OUT:
+# make measure-layout STAGE=final MEASURE_BUILD=/path/to/build OUT=folder
+# The routed top is timed by the slice's own views and the placed top by the budget view that
+# placement used, unless MEASURE_VIEW names the other.
+STAGE ?= final
+MEASURE_BUILD ?= $(BUILD)
+OUT ?= $(BUILD)/measure/$(STAGE)
+MEASURE_VIEW ?= $(if $(filter place,$(STAGE)),budget,own)
+MEASURE_PATHS ?= 200
+MEASURE_REPORT_PATHS ?= 300
+MEASURE_SLICE_LIB_own = $(MEASURE_BUILD)/rre_slice/views/rre_slice_ss.lib
+MEASURE_SLICE_LIB_budget = $(MEASURE_BUILD)/methone_rre/budget/rre_slice_ss_budget.lib
+MEASURE_SLICE_LIB = $(MEASURE_SLICE_LIB_$(MEASURE_VIEW))
+MEASURE_INPUTS = $(MEASURE_BUILD)/methone_rre/$(STAGE)/$(STAGE).odb $(MEASURE_BUILD)/methone_rre/synth/synth.v \
+  $(MEASURE_SLICE_LIB) $(MEASURE_BUILD)/rre_slice/views/rre_slice_ff.lib $(MEASURE_BUILD)/rre_slice/views/rre_slice.lef \
+  $(if $(filter final,$(STAGE)),$(MEASURE_BUILD)/methone_rre/final/final.spef)
+
+# The timer's report holds more paths a group than are ranked, since scan ports drop out of the
+# ranking. The summary fails when a ranked endpoint is missing from it.
+MEASURE_ENV = DESIGN=methone_rre BUILD_DIR=$(MEASURE_BUILD)/methone_rre SDC_FILES="$(TOP_SDC)" \
+  THREADS=$(NPROC) PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(MEASURE_BUILD)/rre_slice/views/rre_slice.lef \
+  SLICE_LIB=$(MEASURE_SLICE_LIB) SLICE_LIB_FAST=$(MEASURE_BUILD)/rre_slice/views/rre_slice_ff.lib \
+  SENSOR_LEF=$(SENSOR_LEF) SENSOR_LIB=$(SENSOR_LIB) SENSOR_LIB_FAST=$(SENSOR_LIB_FAST) \
+  STAGE=$(STAGE) OUT_DIR=$(OUT) MODE=func PATH_COUNT=$(MEASURE_REPORT_PATHS)
+
+.PHONY: measure-layout
+measure-layout: scripts/layout_measure.tcl scripts/layout_measure.py
+	@[ -n "$(MEASURE_SLICE_LIB)" ] || { echo "MEASURE_VIEW must be own or budget"; exit 1; }
+	@for input in $(MEASURE_INPUTS); do [ -f $$input ] || { echo "missing $$input"; exit 1; }; done
+	@$(MEASURE_ENV) scripts/run_stage.sh $(OUT) measure $(PNR_RUN) scripts/layout_measure.tcl
+	python3 scripts/layout_measure.py $(OUT) --netlist $(MEASURE_BUILD)/methone_rre/synth/synth.v \
+	  --slice-lib $(MEASURE_SLICE_LIB) $(BUDGET_OPTIONS) --paths $(MEASURE_PATHS)
