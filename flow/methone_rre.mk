@@ -187,10 +187,17 @@ MEASURE_ENV = DESIGN=methone_rre BUILD_DIR=$(MEASURE_BUILD)/methone_rre SDC_FILE
   SENSOR_LEF=$(SENSOR_LEF) SENSOR_LIB=$(SENSOR_LIB) SENSOR_LIB_FAST=$(SENSOR_LIB_FAST) \
   STAGE=$(STAGE) OUT_DIR=$(OUT) MODE=func PATH_COUNT=$(MEASURE_REPORT_PATHS)
 
-.PHONY: measure-layout
+.PHONY: measure-layout measure-picture
 measure-layout: scripts/layout_measure.tcl scripts/layout_measure.py
 	@[ -n "$(MEASURE_SLICE_LIB)" ] || { echo "MEASURE_VIEW must be own or budget"; exit 1; }
 	@for input in $(MEASURE_INPUTS); do [ -f $$input ] || { echo "missing $$input"; exit 1; }; done
 	@$(MEASURE_ENV) scripts/run_stage.sh $(OUT) measure $(PNR_RUN) scripts/layout_measure.tcl
 	python3 scripts/layout_measure.py $(OUT) --netlist $(MEASURE_BUILD)/methone_rre/synth/synth.v \
 	  --slice-lib $(MEASURE_SLICE_LIB) $(BUDGET_OPTIONS) --paths $(MEASURE_PATHS)
+
+# The ingress's placement from a measurement's folder: make measure-picture OUT=folder IMAGE=file.png
+IMAGE ?= $(OUT)/ingress.png
+PICTURE_TITLE ?= methone_rre $(STAGE), ingress cells
+measure-picture: scripts/ingress_picture.py
+	python3 scripts/ingress_picture.py $(OUT) --title "$(PICTURE_TITLE)" > $(OUT)/ingress.svg
+	convert $(OUT)/ingress.svg -colors 64 $(IMAGE)
