@@ -200,4 +200,4 @@ IMAGE ?= $(OUT)/ingress.png
 PICTURE_TITLE ?= methone_rre $(STAGE), ingress cells
 measure-picture: scripts/ingress_picture.py
 	python3 scripts/ingress_picture.py $(OUT) --title "$(PICTURE_TITLE)" > $(OUT)/ingress.svg
-	convert $(OUT)/ingress.svg -colors 64 $(IMAGE)
+	convert $(OUT)/ingress.svg -strip -colors 64 $(IMAGE)

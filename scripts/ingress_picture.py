@@ -68,9 +68,9 @@ def main():
     nets = read_table(f"{args.folder}/nets.tsv", ["net", "driver", "loads"])
     outline = read_table(f"{args.folder}/outline.tsv", ["kind", "name", "master", "x0_um", "y0_um", "x1_um", "y1_um"],
                          ["x0_um", "y0_um", "x1_um", "y1_um"])
-    paths = read_table(f"{args.folder}/paths.tsv", ["slack_ps", "start_class", "end_class", "length_um",
-                                                    "distance_um", "long", "cells", "added_cells", "start", "end",
-                                                    "start_x_um", "start_y_um", "end_x_um", "end_y_um"])
+    paths = read_table(f"{args.folder}/paths.tsv", [
+        "slack_ps", "start_class", "end_class", "length_um", "distance_um", "outside_um", "long", "cells",
+        "added_cells", "start", "end", "start_x_um", "start_y_um", "end_x_um", "end_y_um"])
     report = read_report(f"{args.folder}/worst_paths.json")
 
     # CONES

@@ -242,7 +242,10 @@ def geometry(check):
         fail(f"path to {check['endpoint']} has {len(points)} points")
     length = sum(abs(b[0] - a[0]) + abs(b[1] - a[1]) for a, b in zip(points, points[1:]))
     distance = abs(points[-1][0] - points[0][0]) + abs(points[-1][1] - points[0][1])
-    return length, distance, points
+    (x0, y0), (x1, y1) = points[0], points[-1]
+    outside = max(max(0.0, min(x0, x1) - x, x - max(x0, x1)) + max(0.0, min(y0, y1) - y, y - max(y0, y1))
+                  for x, y in points)
+    return length, distance, outside, points
 
 
 def table_text(header, rows):
@@ -350,12 +353,12 @@ def main():
         if abs(check["slack"] * 1e12 - row["slack_ps"]) > max(0.01, abs(row["slack_ps"]) * 1e-3):
             fail(f"the report gives {check['slack'] * 1e12:.3f} ps to {row['end']}, the endpoint list "
                  f"{row['slack_ps']:.3f} ps")
-        length, distance, points = geometry(check)
+        length, distance, outside, points = geometry(check)
         instances = [point["instance"] for point in check["source_path"] if point["instance"]]
         path_cells = list(dict.fromkeys(instances[1:]))
         worst.append(dict(row, start_class=register_class(row["start"], row["start_kind"]),
                           end_class=register_class(row["end"], row["end_kind"]),
-                          length=length, distance=distance, points=points,
+                          length=length, distance=distance, outside=outside, points=points,
                           detour=length > args.detour_factor * distance + args.detour_offset,
                           cells=len(path_cells), added=sum(1 for name in path_cells if name not in synthesis)))
 
@@ -388,24 +391,30 @@ def main():
                f"{args.detour_offset:g} um)")
     out.append(f"{len(flagged)} of {len(worst)} paths are long; length {sum(r['length'] for r in worst):.0f} um "
                f"against distance {sum(r['distance'] for r in worst):.0f} um in all")
+    away = sorted(row["outside"] for row in worst if row["outside"] > args.detour_offset)
+    out.append(f"{len(away)} of {len(worst)} paths leave the box of their ends by more than {args.detour_offset:g} um"
+               + (f", by {away[len(away) // 2]:.0f} um in the median" if away else ""))
     rows = []
     for row in worst[:args.listed]:
         rows.append([f"{row['slack_ps']:.2f}", f"{row['length']:.1f}", f"{row['distance']:.1f}",
-                     f"{row['length'] / row['distance']:.2f}" if row["distance"] else "-",
+                     f"{row['length'] / row['distance']:.2f}" if row["distance"] else "-", f"{row['outside']:.1f}",
                      "yes" if row["detour"] else "no", row["cells"], row["added"],
                      f"{row['start']} -> {row['end']}"])
-    out += table_text(["slack ps", "length um", "distance um", "ratio", "long", "cells", "added", "path"], rows)
+    out += table_text(["slack ps", "length um", "distance um", "ratio", "outside um", "long", "cells", "added",
+                       "path"], rows)
     numbers["long_paths"] = len(flagged)
+    numbers["paths_outside_their_ends"] = len(away)
 
     with open(f"{folder}/paths.tsv", "w") as stream:
-        stream.write("slack_ps\tstart_class\tend_class\tlength_um\tdistance_um\tlong\tcells\tadded_cells\t"
-                     "start\tend\tstart_x_um\tstart_y_um\tend_x_um\tend_y_um\n")
+        stream.write("slack_ps\tstart_class\tend_class\tlength_um\tdistance_um\toutside_um\tlong\tcells\t"
+                     "added_cells\tstart\tend\tstart_x_um\tstart_y_um\tend_x_um\tend_y_um\n")
         for row in worst:
             first, last = row["points"][0], row["points"][-1]
-            stream.write(f"{row['slack_ps']:.3f}\t{row['start_class']}\t{row['end_class']}\t{row['length']:.1f}\t"
-                         f"{row['distance']:.1f}\t{'yes' if row['detour'] else 'no'}\t{row['cells']}\t"
-                         f"{row['added']}\t{row['start']}\t{row['end']}\t{first[0]:.3f}\t{first[1]:.3f}\t"
-                         f"{last[0]:.3f}\t{last[1]:.3f}\n")
+            fields = [f"{row['slack_ps']:.3f}", row["start_class"], row["end_class"], f"{row['length']:.1f}",
+                      f"{row['distance']:.1f}", f"{row['outside']:.1f}", "yes" if row["detour"] else "no",
+                      row["cells"], row["added"], row["start"], row["end"], f"{first[0]:.3f}", f"{first[1]:.3f}",
+                      f"{last[0]:.3f}", f"{last[1]:.3f}"]
+            stream.write("\t".join(str(field) for field in fields) + "\n")
 
     # RELEASE PATHS
     # The top's side as the flat check counts it: the period less the slack and less the time from
