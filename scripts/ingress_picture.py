@@ -111,6 +111,27 @@ def main():
         if not names:
             fail(f"no cell in group {key}")
 
+    # PLACES OF THE GROUPS
+    die = next((row for row in outline if row["kind"] == "die"), None)
+    if die is None:
+        fail("no die in outline.tsv")
+    centre = (die["x0_um"] + die["x1_um"]) / 2
+    page_registers = [name for name in slot if re.match(r"u_ingress/link_slot_page\[", name)]
+    first_gates = {load for name in page_registers for load in fanout[name] if logic(load)}
+    choosing = [name for name in registers
+                if re.match(r"u_ingress/((link|hub)_slot_slice|slot_valid)\[|u_ingress/u_age/", name)]
+    places = [(label, members[key]) for key, label, _, _ in GROUPS] + [
+        ("link slot page registers", page_registers),
+        ("gates that link slot page registers drive", first_gates),
+        ("slot select and valid registers, age matrix", choosing)]
+    with open(f"{args.folder}/ingress_groups.txt", "w") as stream:
+        stream.write("group\tcells\twest_half\tx_min_um\tx_max_um\ty_min_um\ty_max_um\n")
+        for label, names in places:
+            xs = [cells[name]["x_um"] for name in names]
+            ys = [cells[name]["y_um"] for name in names]
+            stream.write(f"{label}\t{len(xs)}\t{sum(1 for x in xs if x < centre)}\t{min(xs):.1f}\t{max(xs):.1f}\t"
+                         f"{min(ys):.1f}\t{max(ys):.1f}\n")
+
     # WORST PATH
     worst = paths[0]
     check = next((entry for entry in report if entry.get("endpoint") == worst["end"]), None)
@@ -121,9 +142,6 @@ def main():
     # SCALE
     # The main panel is the band of the die that holds the groups and the path, the key map beside
     # it the whole die.
-    die = next((row for row in outline if row["kind"] == "die"), None)
-    if die is None:
-        fail("no die in outline.tsv")
     heights = [cells[name]["y_um"] for names in members.values() for name in names] + [y for _, y in path_points]
     low = max(die["y0_um"], min(heights) - 12)
     high = min(die["y1_um"], max(heights) + 12)

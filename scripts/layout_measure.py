@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import csv
 import json
 import re
 import sys
@@ -26,7 +25,7 @@ def read_table(path, columns, numeric=()):
         lines.pop()
     else:
         fail(f"{path}: the last line has no end, so the file is cut short")
-    rows = list(csv.reader(lines, delimiter="\t", quoting=csv.QUOTE_NONE))
+    rows = [line.split("\t") for line in lines]
     if not rows or rows[0] != columns:
         fail(f"{path}: header {rows[0] if rows else 'missing'}, expected {columns}")
     table = []
