@@ -469,7 +469,11 @@ Known weaknesses
 
   The page's multiplexer thus sits at the slot registers on the west edge,
   and the select and the request register do not. A change at either level
-  can move the top's margin by tens of picoseconds.
+  can move the top's margin by tens of picoseconds. Of the routed top's 200
+  worst func endpoints, 175 run from the slot registers to request registers
+  of the east column's slices, and 169 are longer than 1.5 times the
+  distance of their ends plus 20 um. The placed top already has 164 such
+  paths among its 200 worst, so the detour comes from placement (run r23).
 - The testbench's order check on invalidations sees only the response
   offered at each port that was visible by the write's acceptance edge.
   Until run r21 it took a response that first showed at the invalidation's

@@ -245,6 +245,17 @@ hold at FF unless noted. Each run has a record beside this file.
      -
      - 0
      - as r17 (outline 9,562.6 and 132,566 um2)
+   * - r23
+     - 540fe57 (build of 5559ceb)
+     - methone_rre, release 1.0 rebuilt
+     - placed and routed top measured, no layout run
+     - +3.81 ps (routed, slices by their own views); +7.797 ps own, +91.681
+       ps out of and +14.539 ps into the slices (placed, budget view)
+     - 0
+     -
+     -
+     -
+     - 49,464 cells (38,106 placed)
 
 
 Sign-off history
