@@ -151,13 +151,13 @@ module ordering_unit
     end
   end
 
+  // The fields follow the port's head every edge, so the port's ready reaches
+  // only sent_valid. Every use of them waits on sent_valid.
   always_ff @(posedge clk) begin
-    if (inv_fire) begin
-      sent_last <= out_last;
-      sent_peer <= out_peer;
-      sent_entry <= out_entry;
-      sent_slice <= out_slice;
-    end
+    sent_last <= out_last;
+    sent_peer <= out_peer;
+    sent_entry <= out_entry;
+    sent_slice <= out_slice;
   end
 
   // ACKNOWLEDGMENT PORT

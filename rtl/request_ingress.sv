@@ -184,18 +184,41 @@ module request_ingress
     assign hub_kept = hreq_credit[k] ? {hub_credits[k][SLICE_HUB_QUEUE-2:0], 1'b1} : hub_credits[k];
     assign hub_spent = hreq_credit[k] ? hub_credits[k] : hub_credits[k] >> 1;
 
+    logic [SLICE_LINK_QUEUE-1:0] link_next;
+    logic [SLICE_HUB_QUEUE-1:0]  hub_next;
+    logic [1:0]                  link_low;        // copy of the count's two lowest bits
+    logic [1:0]                  hub_low;
+
+    assign link_next = link_sent[k] ? link_spent : link_kept;
+    assign hub_next = hub_sent[k] ? hub_spent : hub_kept;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         link_credits[k] <= '1;
         hub_credits[k] <= '1;
       end else begin
-        link_credits[k] <= link_sent[k] ? link_spent : link_kept;
-        hub_credits[k] <= hub_sent[k] ? hub_spent : hub_kept;
+        link_credits[k] <= link_next;
+        hub_credits[k] <= hub_next;
       end
     end
 
-    assign link_credit_ok[k] = link_sent[k] ? link_credits[k][1] : link_credits[k][0];
-    assign hub_credit_ok[k] = hub_sent[k] ? hub_credits[k][1] : hub_credits[k][0];
+    // The count is placed by the slice's credit pin. The issue select reads a
+    // copy of its two lowest bits, which can be placed beside the select.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        link_low <= '1;
+        hub_low <= '1;
+      end else begin
+        link_low <= link_next[1:0];
+        hub_low <= hub_next[1:0];
+      end
+    end
+
+    assign link_credit_ok[k] = link_sent[k] ? link_low[1] : link_low[0];
+    assign hub_credit_ok[k] = hub_sent[k] ? hub_low[1] : hub_low[0];
+
+    low_copy_matches : assert property (@(posedge clk) disable iff (!rst_n)
+      link_low == link_credits[k][1:0] && hub_low == hub_credits[k][1:0]);
 
     credit_overflow : assert property (@(posedge clk) disable iff (!rst_n)
       !(lreq_credit[k] && !link_sent[k] && link_credits[k][SLICE_LINK_QUEUE-1])
