@@ -81,6 +81,33 @@ if {$unbuffered ne {}} {
   route_changes $before {}
 }
 
+# HOLD
+# The clock tree stage repairs hold with 10 ps in hand, and the routed wires keep most of it.
+# Only a routed hold slack under the 5 ps that the top is held to is repaired here, to 5 ps. A
+# repair to 10 ps on routed wires spent 3,500 buffers on 130 endpoints that all had 7 ps or more.
+set hold_slack [worst_slack -min -corner fast]
+puts [format "routed hold slack %.2f ps" $hold_slack]
+if {$hold_slack < 5} {
+  set before [cell_states]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 5
+  set rerouted [route_changes $before {}]
+  puts "hold repair: $rerouted nets routed again"
+}
+
+# SETUP
+# The last setup misses on routed wires are repaired here, with the same 100% of the violating
+# endpoints as the earlier stages. They are few, and run between the ports and the slices.
+set setup_slack [worst_slack -max -corner slow]
+puts [format "routed setup slack %.2f ps" $setup_slack]
+if {$setup_slack < 0} {
+  set before [cell_states]
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100
+  set rerouted [route_changes $before {}]
+  puts "setup repair: $rerouted nets routed again"
+}
+
 # NETS OVER THEIR LIMITS
 # Long wires past the sensor break the slew limit once extracted. repair_design on this layout
 # also buffers against crosstalk over the slices (3,976 buffers in one trial round, 22,608 at
@@ -127,8 +154,9 @@ for {set round 1} {$round <= 4 && $nets ne {}} {incr round} {
   set nets [limited_nets]
 }
 
+
 # Without any change the routed database goes on as it is.
-if {$unbuffered eq {} && $round == 1} {
+if {$unbuffered eq {} && $hold_slack >= 5 && $setup_slack >= 0 && $round == 1} {
   save_stage eco
   write_def $build_dir/eco/eco.def
   file copy -force $build_dir/route/route.spef $build_dir/eco/eco.spef

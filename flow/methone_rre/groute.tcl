@@ -10,10 +10,12 @@ set_global_routing_layer_adjustment M3-M7 0.25
 global_route -verbose -congestion_report_file $build_dir/groute/congestion.rpt
 
 # REPAIR ON ROUTED ESTIMATES
+# Hold waits for the extracted wires of the ECO stage. On global-route estimates the clock
+# arrives 60 to 120 ps later than once routed and twice as spread, and hold buffers placed
+# against that skew land on port and slice paths that never needed them.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/groute/congestion.rpt
 check_placement
