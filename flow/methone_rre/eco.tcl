@@ -134,6 +134,10 @@ proc limited_nets {} {
   return [lsort -unique $nets]
 }
 
+# Sign-off's extraction put two long nets 0.8 ps over the 320 ps slew limit where this stage's
+# kept them under it (run r24), so the stage repairs to 2% under the limit.
+set_max_transition 313 [current_design]
+
 # A wire that still breaks the limit after a round of buffers runs from one side of the halo to
 # the other, through the 3 um gap above it or round under it, where no buffer can stand. From the
 # second round such wires are drawn twice as wide instead.
