@@ -297,3 +297,41 @@ more hazards after the review rounds. Both are fixed in the design or the specif
        decision, two cycles later, already sees a full table. The issue
        rule of the model was corrected to match.
      - pipeline model, bench ``full_table``
+
+Release 1.1 findings
+--------------------
+
+Two findings on release 1.0 came from measuring its layout and from its
+hand-off. The first stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The top's worst path runs 393 um for 150.8 um between its ends, from
+       a slot's slice through the page multiplexer at the west edge and back
+       east to a request register (run r23: 169 of the 200 worst paths above
+       1.5 times their end distance plus 20 um).
+     - medium
+     - Issue registers ahead of the request registers, and the credit and
+       window logic rebuilt (run r24). Open: on the routed working top 146
+       of the 200 worst paths are still above the line, led by the loop
+       from the issue register through slice 3's credit logic (224.6 um for
+       39.7 um).
+     - ``make measure-layout`` (runs r23 and r24)
+   * - U2
+     - The hand-off of 1.0 is the ECO's edit of the routed database, not a
+       database built from the RTL, so the ECO had to be carried by hand
+       into any new layout.
+     - medium
+     - The epoch reload and its assertion ``epoch_copy_static`` are in the
+       ring node's RTL, and the hand-off views come from the top's own final
+       database.
+     - bench ``resets``, ``ack_errors``; ``make handoff-readback`` on a 1.1
+       build not yet run

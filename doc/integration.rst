@@ -7,9 +7,11 @@ slice ``rre_slice`` (three SRAMs each) and the droop and temperature sensor
 ``droop_temp_sensor``. Both levels gave SIGNOFF PASS on the layouts of run
 r17, a clean rebuild from the RTL with the slice's narrowed collapse hold.
 Since then, the ring node reloads the epoch from the core's copy after a
-ring reset alone (section Resets), and the top's layout and sign-off have
-not yet been repeated on that RTL. The layout figures in this note are therefore those
-of runs r17 and r22. Ports, messages and registers are specified in the
+ring reset alone (section Resets), and the ingress has an issue register
+ahead of the slices' request registers. The working build of run r24 gave
+SIGNOFF PASS at both levels on that RTL, but release 1.1 has not been run.
+The layout figures in this note are those of runs r17 and r22 unless they
+name run r24. Ports, messages and registers are specified in the
 interface (section Ports), and the budgets are derived in the plan (section
 Timing budgets).
 
@@ -264,8 +266,9 @@ slice and +7.8 ps at the top, and hold slack at FF +8.6 ps and +5.8 ps. The
 top's run times the slices and the sensor by their Liberty views. Flat
 timing across both levels is the project's own check (setup +3.81 ps at SS
 and hold +7.33 ps at FF, run r17). The reports note what the checks left
-out. These runs predate the epoch reload in the ring node, and the top has
-not yet been laid out and signed off with it.
+out. These runs predate the epoch reload in the ring node. On the working
+build of run r24, with it, the top holds +50.18 ps of setup and +4.71 ps of
+hold by the slices' views, and +35.36 ps and +6.77 ps flat.
 
 ======================  ========================================================================
 Check                   What the reports say

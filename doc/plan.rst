@@ -403,6 +403,21 @@ slices of 11,738 and 49,464 in the top) against the estimate of about
 Known weaknesses
 ----------------
 
+- Release 1.1's working top (run r24) misses two of the respin's targets
+  after eight layout trials. It places 47,225 cells against at most 47,000,
+  of which 8,143 are hold buffers, most on scan hops, and the count moved by
+  up to 4,500 between trials with no RTL change behind it. Of the 200 worst
+  routed paths, 146 run longer than 1.5 times the distance of their ends
+  plus 20 um. They are led by the loop from the issue register through the
+  credit check back to the issue register: the credit logic of a slice is
+  placed by that slice's credit pin, and the worst such path runs 224.6 um
+  for 39.7 um at +35.0 ps by the slice's own views. A copy of the count's
+  low bits with a next state of its own raised those paths to +66.0 ps in a
+  trial but placed 51,718 cells (run r24). Counting returned credits from a
+  register one edge later would place the count beside the select, but
+  lowered the bench's rate to 1.926 lookups per cycle, under the 1.95
+  required.
+
 - The link and hub queue banks of the slice capture directly from the slice
   pins and serve as the port registers for the request fields. The two valid
   bits, however, pass through about eight gates into the arrival-order

@@ -256,6 +256,17 @@ hold at FF unless noted. Each run has a record beside this file.
      -
      -
      - 49,464 cells (38,106 placed)
+   * - r24
+     - bc21279
+     - methone_rre, working build of 1.1
+     - eight layout trials of the rebuilt issue path; sign-off at both
+       levels with ``--record``, PASS
+     - +50.18 ps (top, slices by their views), +35.36 ps flat
+     - 0
+     - +4.71 ps (top), +6.77 ps flat
+     -
+     - 0
+     - 47,225 cells (39,216 placed)
 
 
 Sign-off history
