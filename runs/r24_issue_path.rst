@@ -196,6 +196,14 @@ unchanged inputs. The top's whole sign-off took 2,277 s. The pictures of the rou
 slice of this build are ``doc/top_final_r24.png`` and
 ``doc/slice_final_r24.png`` (``make doc-pictures RUN=r24``).
 
+CI
+--
+
+``.ci/run`` from a fresh clone of commit 52cd9d5, with an empty HOME and an
+environment holding only ``PATH``, passed in about 10 minutes::
+
+   10 passed, 0 failed
+
 What failed or was not checked
 ------------------------------
 
