@@ -131,9 +131,10 @@ derates are 5% early and late, and 10% on the SRAMs, whose view is typical
 only, and on the sensor, whose views give the same times at every corner.
 Every path between the two clocks, from either reset, and from the sensor's
 droop alarm to its synchronizer is bounded by a 1 ns maximum delay without
-clock latency, and its hold check is left out. In run r17 the sign-off command
-measured a clock skew of 28.8 ps at the top, and a port skew of 15.8 ps
-against its limit of 55.6 ps.
+clock latency, and its hold check is left out. The droop alarm must stay high
+for at least two ``clk`` periods (2.2 ns) to be seen. In run r17 the sign-off
+command measured a clock skew of 28.8 ps at the top, and a port skew of
+15.8 ps against its limit of 55.6 ps.
 
 Constraints
 -----------
@@ -188,8 +189,9 @@ reset synchronizer in each domain they reach (interface, section Resets).
 - ``ring_rst_n`` alone returns the ring side and SENSOR_CFG to reset. Core
   registers keep their values and core traffic goes on. The ring side then
   reloads its epoch from the core's copy, so RESET_EPOCH reads the core's
-  copy and the next core reset advances past it. ``ring_in_ready`` is low
-  while it is held. The interface gives no minimum length for it.
+  copy and the next core reset advances past it. While it is held,
+  ``ring_in_ready`` and ``ring_out_valid`` are low, and a packet held in the
+  node is lost. The interface gives no minimum length for it.
 - Leaving ``shift`` needs both resets.
 
 Port budgets
@@ -229,10 +231,11 @@ Scan
 ----
 
 With ``scan_mode`` and ``scan_en`` at 1, every chain shifts one bit per clock
-from ``scan_in[k]`` to ``scan_out[k]``. ASAP7's scan flop has only an inverted
-output, so a chain of odd length inverts. Synchronizer flops are outside
-every chain. Lengths and inversions are those that the project's scan shift
-check found on the routed top (run r17).
+from ``scan_in[k]`` to ``scan_out[k]``. ``scan_mode`` is read by no logic, and
+the clock gates take their test enable from ``scan_en``. ASAP7's scan flop
+has only an inverted output, so a chain of odd length inverts. Synchronizer
+flops are outside every chain. Lengths and inversions are those that the
+project's scan shift check found on the routed top (run r17).
 
 ==================================  =========  ============  ==========  =======
 Chains                              Logic      Clock         Flops each  Inverts

@@ -129,8 +129,9 @@ It is split as follows.
 
 Each slice holds 256 sets of 4 ways (1,024 pages) in a read-count filter and
 in a replica directory. The filter replaces the way with the lowest
-count, an invalid way first and the lowest way number among equals. The
-directory allocates the lowest invalid way.
+count, an invalid way first and the lowest way number among equals. A filter
+way stays valid from its allocation until the next core reset. The directory
+allocates the lowest invalid way.
 
 Messages
 --------
@@ -152,6 +153,9 @@ Request header (``link_req*_data``, 128 bits):
      - transaction tag
    * - [79:32]
      - address[47:0]
+
+The engine carries tags unchanged and never compares them, so they need not
+be unique.
 
 .. list-table::
    :header-rows: 1
@@ -281,9 +285,11 @@ sharer.
 
 1. The filter age of the page is set to 3. An absent page is allocated with
    count 0, age 3.
-2. Every write takes a pending-write entry. While an older write to the same
-   page holds an entry, the new write waits in its entry and changes nothing
-   else.
+2. Every write takes a pending-write entry. Each slice of ``methone_rre`` has
+   12 pending-write entries, numbered 0 to 11. While an older write to the
+   same page holds an entry, the new write waits in its entry. A waiting write
+   changes neither the filter nor the directory until it is looked up again,
+   when step 1 applies.
 3. If the page is SHARED with any peer other than the writer, the directory
    entry becomes COLLAPSING and a collapse starts (below).
 4. Otherwise the write completes at once. The new sharer vector is the old one
@@ -306,10 +312,12 @@ issued after the decision, so an invalidation can complete its handshake
 before an earlier READ_HOME or ERROR of its slice.
 
 The ordering unit takes collapses in arrival order. It sends one invalidation
-per sharer in ascending peer order. The bit of a peer becomes pending when its
-invalidation completes the handshake, and an acknowledgment clears the pending
-bit of its peer. When no invalidation is left to send and no bit is pending,
-the unit sends a release to the slice.
+per sharer in ascending peer order, and the invalidations of one collapse are
+all sent before those of the next. The bit of a peer is pending from the edge
+after its invalidation completes the handshake, and an acknowledgment taken at
+the handshake's own edge is therefore stray. An acknowledgment clears the
+pending bit of its peer. When no invalidation is left to send and no bit is
+pending, the unit sends a release to the slice.
 
 The release enters the lookup pipeline of the slice as a read-modify-write of
 the directory, ahead of new requests. The new sharer vector is the old one
@@ -417,7 +425,8 @@ invalidation therefore completes its handshake by edge 10 when nothing is in
 its way, and by edge 11 behind an earlier READ_HOME or ERROR of the slice.
 
 When the droop alarm of the sensor rises, no link request is accepted after
-the sixth rising edge of ``clk`` that follows. Hub notices are not stalled.
+the sixth rising edge of ``clk`` that follows. The alarm must stay high for at
+least two ``clk`` periods (2.2 ns) to be seen. Hub notices are not stalled.
 The stall lasts while the synchronized alarm is high and for DROOP_HOLD cycles
 after it falls.
 
@@ -530,16 +539,19 @@ node passes packets in order and keeps the two flits of a packet together.
 
 Unused bits read 0. Any other address answers ERROR. A core register answers
 ERROR while the core is in reset, and an access that is outstanding when the
-core reset arrives also answers ERROR. The ring keeps running during either
-reset, except that ``ring_in_ready`` is low while ``ring_rst_n`` is low.
+core reset arrives also answers ERROR. During the initialization after a core
+reset, core registers answer normally. The ring keeps running during a core
+reset. While ``ring_rst_n`` is low, ``ring_in_ready`` and ``ring_out_valid``
+are low, and a packet held in the node is lost.
 
 Aging
 ~~~~~
 
 The write age is lowered by one in a sweep that visits one set every
-AGE_INTERVAL cycles, using a lookup slot that no request needs. Under full
-load a visit waits for a free slot, which only delays grants. A page is
-recently written while its age is not 0.
+AGE_INTERVAL cycles, using a lookup slot that no request needs. The sweep
+visits at most one set per lookup slot, and AGE_INTERVAL 1 therefore acts
+as 2. Under full load a visit waits for a free slot, which only delays
+grants. A page is recently written while its age is not 0.
 
 Resets
 ------
@@ -551,8 +563,9 @@ Resets
      - Effect
    * - ``rst_n`` alone
      - all core registers and tables return to reset. Each slice then writes
-       all sets invalid (256 lookup slots, about 512 cycles). The link, hub
-       and acknowledgment ports stay not ready until all slices are done,
+       all sets invalid (256 lookup slots, about 512 cycles). Every ready and
+       output valid of the core's ports falls with ``rst_n`` itself. The link,
+       hub and acknowledgment ports stay not ready until all slices are done,
        and the output ports stay not valid. All replica records are lost,
        and the system must therefore drop the replicas of this GPU.
        RESET_EPOCH advances by one

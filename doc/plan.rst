@@ -64,6 +64,249 @@ SRAMs are wrapped in ``sram_256x64`` and ``sram_256x128``, clock gates in
 ``clock_gate`` (with its test enable on ``scan_en``), and synchronizers in
 ``sync_2ff``.
 
+Slice ports
+~~~~~~~~~~~
+
+Every port of ``rre_slice`` is on ``clk``. Pages are ``page[31:3]``, since
+the slice number is implied by the slice. Entries are pending-write entries,
+0 to 11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from one register of the top
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable and test enable of the clock gates
+   * - ``scan_mode``
+     - in
+     - 1
+     - test mode, read by no logic
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2, 2
+     - scan chains 2k and 2k+1 of slice k, stitched in layout
+   * - ``cfg_threshold``
+     - in
+     - 8
+     - THRESHOLD
+   * - ``cfg_age_interval``
+     - in
+     - 16
+     - AGE_INTERVAL
+   * - ``init_done``
+     - out
+     - 1
+     - every set written invalid since the last reset
+   * - ``lreq_valid``
+     - in
+     - 1
+     - one link request per cycle that it is high
+   * - ``lreq_page``
+     - in
+     - 29
+     - page of the request
+   * - ``lreq_class``
+     - in
+     - 2
+     - request class
+   * - ``lreq_peer``
+     - in
+     - 3
+     - requesting peer
+   * - ``lreq_tag``
+     - in
+     - 16
+     - transaction tag
+   * - ``lreq_port``
+     - in
+     - 1
+     - link port that took the request, and that carries its response
+   * - ``lreq_credit``
+     - out
+     - 1
+     - returns one link request credit
+   * - ``hreq_valid``
+     - in
+     - 1
+     - one hub notice per cycle that it is high
+   * - ``hreq_page``
+     - in
+     - 29
+     - page of the notice
+   * - ``hreq_tag``
+     - in
+     - 16
+     - hub tag
+   * - ``hreq_credit``
+     - out
+     - 1
+     - returns one hub notice credit
+   * - ``rsp_valid``
+     - out
+     - 1
+     - one response per cycle that it is high
+   * - ``rsp_port``
+     - out
+     - 1
+     - link port of the response
+   * - ``rsp_code``
+     - out
+     - 4
+     - response code
+   * - ``rsp_peer``
+     - out
+     - 3
+     - peer of the request
+   * - ``rsp_tag``
+     - out
+     - 16
+     - tag of the request
+   * - ``rsp_page``
+     - out
+     - 29
+     - page of the request
+   * - ``rsp_write``
+     - out
+     - 1
+     - 1 for a WRITE_DONE
+   * - ``rsp_entry``
+     - out
+     - 4
+     - entry of a WRITE_DONE, meaningless for other codes
+   * - ``rsp0_credit``, ``rsp1_credit``
+     - in
+     - 1, 1
+     - return one response credit of link port 0 or 1
+   * - ``rsp0_done``, ``rsp1_done``
+     - in
+     - 1, 1
+     - a response of the slice completed its handshake at ``link_rsp0`` or
+       ``link_rsp1``
+   * - ``rsp0_done_write``, ``rsp1_done_write``
+     - in
+     - 1, 1
+     - ``rsp_write`` of that response
+   * - ``rsp0_done_entry``, ``rsp1_done_entry``
+     - in
+     - 4, 4
+     - ``rsp_entry`` of that response
+   * - ``hrel_valid``
+     - out
+     - 1
+     - one hub release per cycle that it is high
+   * - ``hrel_page``
+     - out
+     - 29
+     - page of the notice
+   * - ``hrel_tag``
+     - out
+     - 16
+     - hub tag of the notice
+   * - ``hrel_entry``
+     - out
+     - 4
+     - entry of the notice
+   * - ``hrel_credit``
+     - in
+     - 1
+     - returns one hub release credit
+   * - ``hrel_done``
+     - in
+     - 1
+     - a hub release of the slice completed its handshake at
+       ``hub_release``
+   * - ``hrel_done_entry``
+     - in
+     - 4
+     - ``hrel_entry`` of that release
+   * - ``col_valid``
+     - out
+     - 1
+     - one collapse request per cycle that it is high
+   * - ``col_page``
+     - out
+     - 29
+     - page of the write
+   * - ``col_peers``
+     - out
+     - 8
+     - sharers other than the writer, never 0
+   * - ``col_entry``
+     - out
+     - 4
+     - entry of the write
+   * - ``col_credit``
+     - in
+     - 1
+     - returns one collapse request credit
+   * - ``rel_valid``
+     - in
+     - 1
+     - one release of a collapse per cycle that it is high
+   * - ``rel_entry``
+     - in
+     - 4
+     - entry of the released collapse
+
+The top holds four credits for the link requests of each slice and four for
+its hub notices after a reset, one for each place in the slice's two input
+queues. It spends one with each cycle of ``lreq_valid`` or ``hreq_valid``,
+and the slice takes the request at that edge with no ready. ``lreq_credit``
+or ``hreq_credit`` is high for the cycle after the edge at which the request
+leaves its queue for a lookup. A link request and a hub notice taken at the
+same edge are looked up in that order.
+
+``lreq_class`` is 0 for READ, 1 for WRITE, WRITE_PARTIAL and ATOMIC, and 2
+for an unknown opcode, which is answered ERROR. The top never sends 3, and
+the slice treats it as 2.
+
+The slice in turn holds the credits of its queues in the top. After a reset
+it has four for the responses of each link port, two for hub releases and
+two for collapse requests. Each cycle of ``rsp_valid`` spends one of the
+port in ``rsp_port``, and each cycle of ``hrel_valid`` or ``col_valid`` one
+of its own, and the slice sends nothing without a credit. The top returns
+a credit as one cycle of ``rsp0_credit``, ``rsp1_credit``, ``hrel_credit`` or
+``col_credit`` when it takes the item out of that queue, into the port
+register for a response or release and into the ordering unit for a
+collapse.
+
+``rsp0_done`` is high for the cycle after the handshake of each response of
+the slice at ``link_rsp0``, with ``rsp0_done_write`` and ``rsp0_done_entry``
+holding that response's ``rsp_write`` and ``rsp_entry`` in the same cycle.
+The pulses come in the order in which the slice sent those responses.
+``rsp1_done`` does the same for ``link_rsp1``, and ``hrel_done`` with
+``hrel_done_entry`` for ``hub_release``. The slice frees the entry of a
+WRITE_DONE or hub release at its pulse, and holds a collapse request until
+every REPLICA, REPLICA_GRANT and WRITE_DONE that it issued before the
+collapse decision has had its pulse.
+
+``rel_valid`` is high for one cycle for each collapse that the ordering unit
+releases, and ``rel_entry`` names its entry. A release needs no credit and
+names only an entry whose collapse is open. The slice then looks the write up
+again as a release (interface note, section Collapse).
+
+The slice registers ``rst_n`` once more. At the first edge that samples
+``rst_n`` low the outputs still take their next values, and from the
+following edge every output but ``scan_out`` is 0. The first edge that
+samples ``rst_n`` high still holds the slice in reset and ignores its
+inputs. The slice then writes every set invalid, and ``init_done`` rises at
+the 513th edge after that one and stays high until the next reset. The
+outputs stay 0 until then, and a request taken in the meantime waits in its
+queue. The top takes no request before all eight slices show ``init_done``.
+
 Tables
 ------
 
