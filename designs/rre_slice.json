@@ -46,6 +46,7 @@
       "rtl/request_ingress.sv",
       "rtl/reset_sync.sv",
       "rtl/sync_2ff.sv",
+      "rtl/reset_bridge.sv",
       "rtl/response_merge.sv",
       "rtl/ring_node.sv",
       "rtl/ring_core_regs.sv",

@@ -40,9 +40,9 @@ module ring_core_regs
   logic ring_reset_seen;                  // ring reset as the core side sees it
   logic handshake_live;
 
-  // The raw ring reset holds the core side at once. ring_reset_done rises two ring edges after the ring side
-  // leaves reset, so its request toggle is back at 0 well before the core side acts again.
-  sync_2ff u_ring_reset_sync (
+  // The handshake stops one or two clk edges after ring_rst_n falls, well before a toggle that the ring
+  // reset clears can pass the request synchronizer.
+  reset_bridge u_ring_reset_bridge (
     .clk     (clk),
     .clear_n (ring_rst_n),
     .d       (ring_reset_done),
@@ -200,10 +200,21 @@ module ring_core_regs
     endcase
   end
 
+  // The answer is taken one edge after the access, so that it holds the value after a write.
+  logic access_answer;
+
+  always_ff @(posedge clk) begin
+    if (!handshake_live) begin
+      access_answer <= 1'b0;
+    end else begin
+      access_answer <= access_pending;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       response_data <= 16'd0;
-    end else if (access_pending) begin
+    end else if (access_answer) begin
       response_data <= read_data;
     end
   end
@@ -211,7 +222,7 @@ module ring_core_regs
   always_ff @(posedge clk) begin
     if (!handshake_live) begin
       response_toggle <= 1'b0;
-    end else if (access_pending) begin
+    end else if (access_answer) begin
       response_toggle <= !response_toggle;
     end
   end

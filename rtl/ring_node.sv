@@ -44,7 +44,7 @@ module ring_node
   // RESETS
   logic ring_reset_n;                   // ring reset, released on ring_clk
   logic ring_reset_done;                // two ring edges behind ring_reset_n, for the handshake on both sides
-  logic core_reset_done;                // core reset as the ring side sees it
+  logic core_reset_done;                // core reset as the ring side sees it, at ring_clk edges
 
   reset_sync u_ring_reset (
     .clk        (ring_clk),
@@ -59,9 +59,9 @@ module ring_node
     .q       (ring_reset_done)
   );
 
-  // The raw core reset clears this at once, so an outstanding core access ends in ERROR before the core
-  // returns. Its release lags rst_n by at least one ring period, by which time core_rst_n has been released.
-  sync_2ff u_core_reset_sync (
+  // An outstanding core access ends in ERROR two ring edges after rst_n falls, before the core returns.
+  // The release lags rst_n by three ring edges, by which time core_rst_n has been released.
+  reset_bridge u_core_reset_bridge (
     .clk     (ring_clk),
     .clear_n (rst_n),
     .d       (1'b1),
@@ -128,7 +128,6 @@ module ring_node
   // RING REGISTERS
   logic [11:0] sensor_code_sample;
   logic [1:0]  epoch;
-  logic        core_reset_done_delayed;
   logic        core_reset_done_previous;
   logic [15:0] ring_read_data;
 
@@ -148,21 +147,17 @@ module ring_node
     end
   end
 
-  // The epoch advances as the core reset begins, so that it has settled before the core leaves reset.
-  // core_reset_done falls asynchronously, hence the extra stage before the edge is taken.
-  // A ring reset alone reloads the core's copy, so that the next core reset moves past the epoch that
-  // acknowledgments in flight carry. rst_n clears core_reset_done, so power-on or both resets start at 0.
+  // The epoch advances as the core reset begins, so that it has settled before the core leaves reset,
+  // and takes the core's copy back once the core runs again. A ring reset alone takes the copy as well.
+  // A ring reset during a core reset starts from 0, which the core then loads.
   always_ff @(posedge ring_clk) begin
+    core_reset_done_previous <= core_reset_done;
     if (!ring_reset_n) begin
-      core_reset_done_delayed <= 1'b0;
-      core_reset_done_previous <= 1'b0;
       epoch <= core_reset_done ? reset_epoch : 2'd0;
-    end else begin
-      core_reset_done_delayed <= core_reset_done;
-      core_reset_done_previous <= core_reset_done_delayed;
-      if (core_reset_done_previous && !core_reset_done_delayed) begin
-        epoch <= epoch + 2'd1;
-      end
+    end else if (core_reset_done_previous && !core_reset_done) begin
+      epoch <= epoch + 2'd1;
+    end else if (!core_reset_done_previous && core_reset_done) begin
+      epoch <= reset_epoch;
     end
   end
 
@@ -176,6 +171,11 @@ module ring_node
       default:         ring_read_data = 16'd0;
     endcase
   end
+
+  // A write answers the value after it, and only SENSOR_CFG takes writes.
+  logic [15:0] ring_answer_data;
+
+  assign ring_answer_data = (is_write && address == REG_SENSOR_CFG) ? {8'd0, data[7:0]} : ring_read_data;
 
   // PACKET CONTROL
   function automatic logic [15:0] response_header(input logic [15:0] request, input logic error);
@@ -217,9 +217,7 @@ module ring_node
             state <= SEND_HEADER;
           end else if (ring_register) begin
             header <= response_header(header, 1'b0);
-            if (!is_write) begin
-              data <= ring_read_data;
-            end
+            data <= ring_answer_data;
             state <= SEND_HEADER;
           end else if (launch) begin
             state <= WAIT_CORE;
@@ -237,9 +235,7 @@ module ring_node
             state <= SEND_HEADER;
           end else if (response_event) begin
             header <= response_header(header, 1'b0);
-            if (!is_write) begin
-              data <= response_data;
-            end
+            data <= response_data;
             state <= SEND_HEADER;
           end
         end
@@ -294,9 +290,9 @@ module ring_node
 
 `ifndef SYNTHESIS
   // CHECKS
-  // The core's copy crosses to ring_clk as a static value. The core loads it only while in reset, and
-  // rst_n clears core_reset_done at once, so the copy must hold while core_reset_done stays high. The
-  // check waits until rst_n has been seen low once.
+  // The core's copy crosses to ring_clk as a static value. The core loads it only while in reset, so the
+  // copy must hold while rst_n is high and the ring side sees the core running. The check waits until
+  // rst_n has been seen low once.
   logic reset_seen = 1'b0;
 
   always @(posedge ring_clk) begin
@@ -304,7 +300,7 @@ module ring_node
   end
 
   epoch_copy_static: assert property (@(posedge ring_clk) disable iff (!reset_seen)
-    (core_reset_done && $past(core_reset_done)) |-> (reset_epoch == $past(reset_epoch)));
+    (rst_n && $past(rst_n) && core_reset_done && $past(core_reset_done)) |-> (reset_epoch == $past(reset_epoch)));
 `endif
 
 endmodule

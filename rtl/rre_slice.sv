@@ -236,6 +236,7 @@ module rre_slice
   logic                  hrel_room_two;
   logic                  col_room_one;
   logic                  col_room_two;
+  logic [7:0]            grant_pending;
   logic                  rsp_push;
   logic                  hrel_push;
   logic                  col_push;
@@ -291,6 +292,7 @@ module rre_slice
     .search                  (search),
     .search_page             (search_page),
     .older_write             (older_write),
+    .grant_pending           (grant_pending),
     .table_decide            (table_decide),
     .table_entry             (table_entry),
     .table_first             (table_first),
@@ -385,6 +387,7 @@ module rre_slice
     .hrel_credit_return (hrel_credit_return),
     .col_credit_return  (col_credit_return),
     .rsp_completed      (rsp_completed),
+    .grant_pending      (grant_pending),
     .rsp_valid          (rsp_valid),
     .rsp_port           (rsp_port),
     .rsp_code           (rsp_code),

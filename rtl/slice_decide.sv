@@ -15,6 +15,7 @@ module slice_decide
   input  logic                writer_sharer,
   input  logic                threshold_le_one,
   input  logic                older_write,
+  input  logic                grant_pending,      // a REPLICA_GRANT to this peer has not completed
 
   // ROWS AND COMPARE RESULTS
   input  logic [127:0]        filter_row,
@@ -71,7 +72,8 @@ module slice_decide
   assign write = valid && is_write;
 
   // READ
-  assign replica = read && directory_replica;
+  // A sharer whose grant is still on its way gets READ_HOME, and nothing else changes.
+  assign replica = read && directory_replica && !grant_pending;
   assign meets = filter_found ? found_meets : threshold_le_one;
   assign age_zero = filter_found ? found_age_zero : 1'b1;
   // No grant while a write to the page holds an entry: its completion may still wait at a port

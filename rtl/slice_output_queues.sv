@@ -36,6 +36,7 @@ module slice_output_queues
   input  logic                  hrel_credit_return,
   input  logic                  col_credit_return,
   input  logic [1:0]            rsp_completed,
+  output logic [7:0]            grant_pending,      // a REPLICA_GRANT to this peer has not completed
 
   // RESPONSE PORT
   output logic                  rsp_valid,
@@ -75,7 +76,7 @@ module slice_output_queues
   logic [1:0]                     rsp_ready;
   logic [1:0]                     rsp_send;
   logic [1:0][RSP_CREDIT_BITS-1:0] rsp_credits;
-  logic                           rsp_turn;              // port 1 wins a tie
+  logic                           rsp_turn;              // ties alternate between the ports
 
   for (genvar p = 0; p < 2; p++) begin : g_rsp
     slice_fifo #(
@@ -160,6 +161,38 @@ module slice_output_queues
     end
   end
 
+  // GRANTS IN FLIGHT
+  // A read by a peer whose REPLICA_GRANT has not yet completed is answered READ_HOME, because a
+  // REPLICA on the other link port could reach the peer ahead of the grant. Each peer has a hold
+  // count per port, kept like the collapse hold. A grant pushed at the last edge counts at once,
+  // so the registered comparison may lag by one edge.
+  logic [7:0][1:0][COUNT_BITS-1:0] grant_hold;
+  logic [7:0]                      grant_open;
+  logic [7:0]                      grant_pushed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_hold <= '0;
+      grant_open <= '0;
+      grant_pushed <= '0;
+    end else begin
+      for (int q = 0; q < 8; q++) begin
+        grant_pushed[q] <= rsp_push && result_code == RSP_REPLICA_GRANT && result_peer == q[2:0];
+        grant_open[q] <= (grant_hold[q][0] != completed[0]) || (grant_hold[q][1] != completed[1]);
+        for (int p = 0; p < 2; p++) begin
+          if (rsp_push && result_port == p[0] && result_code == RSP_REPLICA_GRANT
+              && result_peer == q[2:0]) begin
+            grant_hold[q][p] <= issued[p] + 1'b1;
+          end else if (grant_hold[q][p] == completed[p]) begin
+            grant_hold[q][p] <= completed[p] + COUNT_BITS'(rsp_completed[p]);
+          end
+        end
+      end
+    end
+  end
+
+  assign grant_pending = grant_open | grant_pushed;
+
   // HUB RELEASE QUEUE
   logic                        hrel_head_valid;
   logic [HREL_WIDTH-1:0]       hrel_head;
@@ -243,6 +276,13 @@ module slice_output_queues
     COUNT_BITS'(hold[0] - completed[0]) <= COUNT_BITS'(issued[0] - completed[0]));
   hold_bound_1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     COUNT_BITS'(hold[1] - completed[1]) <= COUNT_BITS'(issued[1] - completed[1]));
+  // A grant's hold count lies between the completion and the issue counts of its port.
+  for (genvar q = 0; q < 8; q++) begin : grant_bounds
+    for (genvar p = 0; p < 2; p++) begin : port
+      grant_hold_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+        COUNT_BITS'(grant_hold[q][p] - completed[p]) <= COUNT_BITS'(issued[p] - completed[p]));
+    end
+  end
   hrel_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     hrel_credits <= HREL_CREDIT_BITS'(TOP_HREL_QUEUE));
 `endif

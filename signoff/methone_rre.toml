@@ -80,13 +80,13 @@ reason = "the ring side's epoch settles within three ring periods of rst_n, and 
 scheme = "static"
 from = ["u_ring_node.u_core_regs.reset_epoch*"]
 to = ["u_ring_node.epoch*"]
-reason = "a ring reset reloads the ring side's epoch from the core's copy only while core_reset_done is high, and the copy is loaded only while the core is in reset, which clears core_reset_done at once; the assertion epoch_copy_static checks it in every bench run"
+reason = "the ring side takes the core's copy during its own reset while it sees the core running, and again three ring edges after rst_n rises; the copy is loaded only while the core is in reset and takes a new value only after the ring side has seen that reset, and core_rst_n is released within two clk periods of rst_n, so the copy is static at each load; the assertion epoch_copy_static checks it in every bench run"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "both resets assert asynchronously and are released through a reset synchronizer in each domain they reach"
+reason = "both resets assert asynchronously and are released through a reset synchronizer in each domain they reach; the ring-to-core handshake takes the other domain's reset through a reset bridge (u_ring_node.u_core_reset_bridge, u_ring_node.u_core_regs.u_ring_reset_bridge) whose last flop passes assertion and release alike at its own clock's edges, so that no handshake register sees it inside a setup window"
 
 [[crossing]]
 scheme = "other"
