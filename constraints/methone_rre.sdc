@@ -32,8 +32,8 @@ set_timing_derate -late 1.05
 
 # TEST MODE
 if {$top_mode eq "shift"} {
-  # The chains shift with scan_en and scan_mode held at 1.
-  set_case_analysis 1 [get_ports {scan_en scan_mode}]
+  # scan_mode stays at 1 while the chains shift, and scan_en is timed on the shift clocks below.
+  set_case_analysis 1 [get_ports scan_mode]
 } elseif {$top_mode eq "func"} {
   # Functional use holds scan_en and scan_mode at 0.
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
@@ -101,6 +101,12 @@ set_output_delay {*}$core_clock -max $scan_delay $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
 set_input_delay {*}$ring_clock -max $ring_delay $ring_scan_in
 set_input_delay {*}$ring_clock -min 0 $ring_scan_in
+
+# scan_en also reaches the ring side's flops and clock gates, which take it on ring_clk.
+if {$top_mode in {shift flow}} {
+  set_input_delay {*}$ring_clock -max $ring_delay -add_delay [get_ports scan_en]
+  set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
+}
 set_output_delay {*}$ring_clock -max $ring_delay $ring_scan_out
 set_output_delay {*}$ring_clock -min 0 $ring_scan_out
 
@@ -119,6 +125,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 # Hold has no meaning between unrelated clocks, whose edges take every relative position.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# scan_en changes at most once per 10 ns shift period, on both clocks. Its paths from either launch
+# into the other clock's registers are held to that period rather than the 1 ns crossing bound.
+if {$top_mode in {shift flow}} {
+  set_max_delay 10000 -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+  set_max_delay 10000 -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+}
 
 # SENSOR
 # The sensor's views give the same times at every corner, so it takes the derate of a

@@ -35,8 +35,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 
 # TEST MODE
 if {$slice_mode eq "shift"} {
-  # The chains shift with scan_en and scan_mode held at 1.
-  set_case_analysis 1 [get_ports {scan_en scan_mode}]
+  # scan_mode stays at 1 while the chains shift, and scan_en is timed like any other input.
+  set_case_analysis 1 [get_ports scan_mode]
 } elseif {$slice_mode eq "func"} {
   # Functional use holds scan_en and scan_mode at 0.
   set_case_analysis 0 [get_ports {scan_en scan_mode}]

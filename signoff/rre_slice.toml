@@ -44,7 +44,7 @@ reason = "the layout flow swaps in scan flops and stitches the chains after plac
 [[allow]]
 what = "unread_input"
 names = ["scan_mode"]
-reason = "the slice has no asynchronous reset or clock mux to bypass in test, so only the top uses scan_mode; the port keeps the slice's scan interface whole"
+reason = "no logic of the engine reads scan_mode: the slice has no asynchronous reset or clock mux to bypass in test, and its clock gates take their test enable from scan_en; the port keeps the slice's scan interface the same as the top's"
 
 # OWN CHECKS ON BAD INPUTS
 # Each command runs one of the project's own checks on the built files as they stand (AS_BUILT=1),

@@ -18,11 +18,10 @@ proc read_views {} {
 }
 
 # SCAN ENABLE SETUP
-# Setup from these ports at the clk period is false because sign-off holds them at 0 by case
-# analysis in func mode and times them on the 10 ns shift clock in shift mode. The sign-off
-# command's shift-mode timing of the top covers those paths (run r13).
+# Setup from scan_en at the 1,111 ps clk period is false, because func mode holds it at 0 and
+# shift mode times it on the 10 ns shift clocks. Hold stays, and it is the same in both modes.
 proc leave_scan_enable_setup {} {
-  set_false_path -setup -from [get_ports {scan_en scan_mode}]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # ONE SPEF FOR BOTH CORNERS
