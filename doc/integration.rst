@@ -125,8 +125,10 @@ Clock         ``func``                        ``shift``  Mean arrival SS / TT / 
 ``ring_clk``  10 ns, asynchronous to ``clk``  10 ns      281.2 / 213.5 / 174.1 ps
 ============  ==============================  =========  ===============================
 
-The constraints hold ``scan_en`` and ``scan_mode`` at 0 in ``func`` and at 1
-in ``shift``. Setup uncertainty is 35 ps and hold uncertainty 8 ps. The
+The constraints hold ``scan_en`` and ``scan_mode`` at 0 in ``func``. In
+``shift`` they hold ``scan_mode`` at 1 and time ``scan_en`` with a 4 ns input
+delay on each shift clock, and its paths from the ``clk`` launch into the ring
+side are held to the 10 ns shift period instead of the 1 ns crossing bound. Setup uncertainty is 35 ps and hold uncertainty 8 ps. The
 derates are 5% early and late, and 10% on the SRAMs, whose view is typical
 only, and on the sensor, whose views give the same times at every corner.
 Every path between the two clocks, from either reset, and from the sensor's
@@ -176,7 +178,9 @@ Resets
 ------
 
 Both resets are active low, asserted asynchronously and released through a
-reset synchronizer in each domain they reach (interface, section Resets).
+reset synchronizer in each domain they reach (interface, section Resets). The
+ring-to-core handshake takes the other domain's reset through a reset bridge,
+whose last flop passes both edges of that reset at its own clock's edges.
 
 - ``rst_n`` must be held for at least three ``ring_clk`` periods, so that the
   core loads a settled RESET_EPOCH (plan, section Known weaknesses). Alone, it

@@ -366,6 +366,13 @@ unconstrained.
        across the response and invalidation ports
    * - a REPLICA or WRITE_DONE and a later collapse of its page
      - as for a grant
+   * - a REPLICA_GRANT to a peer and a later read by that peer of a page it
+       shares in the same slice
+     - while the grant has not completed its handshake, the read is answered
+       READ_HOME and changes nothing. A grant that completes between the
+       read's acceptance and its response leaves either answer. A REPLICA
+       never completes its handshake before the grant that made its peer a
+       sharer
    * - a READ_HOME or ERROR of the same slice and a later collapse
      - either order at the ports. The collapse does not wait for them
    * - a release and a lookup of the same set
@@ -538,8 +545,11 @@ node passes packets in order and keeps the two flits of a packet together.
      - [15:0] dropped acknowledgments, saturating
 
 Unused bits read 0. Any other address answers ERROR. A core register answers
-ERROR while the core is in reset, and an access that is outstanding when the
-core reset arrives also answers ERROR. During the initialization after a core
+ERROR while the core is in reset and until the third ``ring_clk`` edge after
+``rst_n`` rises. An access that is outstanding when ``rst_n`` falls answers
+ERROR unless the ring side has taken the core's answer by the first
+``ring_clk`` edge after the fall, or by the second if the fall lies within the
+setup window of the first. During the initialization after a core
 reset, core registers answer normally. The ring keeps running during a core
 reset. While ``ring_rst_n`` is low, ``ring_in_ready`` and ``ring_out_valid``
 are low, and a packet held in the node is lost.
@@ -585,7 +595,13 @@ core reset. The core loads the epoch only while it is in reset.
 
 A ring reset alone reloads the ring side's epoch from the core's copy, so
 RESET_EPOCH reads the core's copy and the next core reset advances past it.
-Power-on, or both resets together, start the epoch at 0.
+Resets that overlap in time are taken together, and they start the epoch at 0,
+as power-on does. A core reset that begins within one ``ring_clk`` period
+after ``ring_rst_n`` rises is taken together with it as well. A ring reset
+that begins within one ``ring_clk`` period before ``rst_n`` rises, or a core
+reset that begins in the second ``ring_clk`` period after ``ring_rst_n``
+rises, may be taken either way. From the fourth ``ring_clk`` edge after the
+later of the two releases, RESET_EPOCH equals the core's copy.
 
 The ring-to-core handshake survives either reset alone without a phantom or
 repeated access. No port accepts a transfer while the logic behind it is in

@@ -62,7 +62,7 @@ Units
 
 SRAMs are wrapped in ``sram_256x64`` and ``sram_256x128``, clock gates in
 ``clock_gate`` (with its test enable on ``scan_en``), and synchronizers in
-``sync_2ff``.
+``sync_2ff`` and ``reset_bridge``.
 
 Slice ports
 ~~~~~~~~~~~
@@ -432,7 +432,10 @@ The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns,
 with ``scan_en`` and ``scan_mode`` at 1. Registers use synchronous reset
 because ASAP7 scan flops have no asynchronous reset. ``rst_n`` and
 ``ring_rst_n`` are asserted asynchronously and released through a reset
-synchronizer in their own domain. The core reset reaches the slices as a
+synchronizer in their own domain. The ring-to-core handshake takes the other
+domain's reset through a reset bridge, a synchronizer followed by one plain
+flop, so that its registers see that reset assert and release at their own
+clock's edges. The core reset reaches the slices as a
 registered synchronous reset, and all slices therefore leave reset in the
 same cycle. Because that register has no clear, a slice can see its reset
 high at the first edge after power-up, with its tables still random. The
@@ -778,8 +781,9 @@ Known weaknesses
   assertion, ``epoch_moves_in_core_reset``, checks it in every bench run:
   while the ring side runs, the core sees the value change only inside its
   own reset, with at least one more edge of that reset to follow. A second
-  one, ``epoch_copy_static``, checks the way back: the core's copy, which a
-  ring reset alone reloads, holds while ``core_reset_done`` is high. Each
+  one, ``epoch_copy_static``, checks the way back: the core's copy, which the
+  ring side takes back in its own reset and after a core reset, holds while
+  ``rst_n`` is high and the ring side sees the core running. Each
   assertion fails on a planted fault in the sign-off command's fault check.
   They sample at clock edges, so they check the order of events in
   simulation, not metastability.
