@@ -56,6 +56,9 @@
       "+test=resets",
       "+test=ring_registers",
       "+test=unknown_opcodes",
+      "+test=register_writes",
+      "+test=replica_order",
+      "+test=epoch_ring_after_core",
       "+test=random +seed=1",
       "+test=random +seed=7"
     ]

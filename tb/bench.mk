@@ -2,7 +2,7 @@
 
 BENCH_BUILD = $(BUILD)/tb
 BENCH_RUNS = workload latency droop ordering full_table collapse_release ack_errors resets ring_registers \
-  unknown_opcodes random:1 random:7
+  unknown_opcodes register_writes replica_order epoch_ring_after_core random:1 random:7
 
 # The sensor's simulation model, where present, replaces its port stub and imports
 # sensor_stim_pkg, so the package is compiled first.

@@ -196,8 +196,8 @@ module methone_rre_tb;
   int           pool_index [logic [31:0]];
   bit           page_locks = 1'b0;          // one owner per page, for pools of at most four pages a set
 
-  // codes that directed requests expect
-  int           intent [2][logic [15:0]];
+  // codes that directed requests expect, one bit per code
+  logic [15:0]  intent [2][logic [15:0]];
 
   // logs for directed checks
   typedef struct packed {
@@ -225,6 +225,17 @@ module methone_rre_tb;
   longint       hub_accept_edges [$];
   bit           edge_logging = 1'b0;
   bit           droop_expected = 1'b0;
+  int           unknown_accepts = 0;
+
+  // REPLICA handshakes, for the order against earlier grants of their page to their peer
+  typedef struct packed {
+    logic [31:0] page;
+    logic [2:0]  peer;
+    longint      accepted;
+    longint      edge_at;
+  } replica_rec_t;
+
+  replica_rec_t replica_log [$];
 
   // ring side
   logic [15:0]  ring_tx [$];
@@ -250,6 +261,7 @@ module methone_rre_tb;
     int total;
     if (finished) return;
     finished = 1'b1;
+    model.finish_checks();
     total = fails + model.errors;
     model.report(test_name);
     if (total == 0) begin
@@ -481,6 +493,7 @@ module methone_rre_tb;
     model.core_reset();
     intent[0].delete();
     intent[1].delete();
+    replica_log.delete();
     relock();
     core_init = 1'b0;
   endfunction
@@ -593,15 +606,45 @@ module methone_rre_tb;
     end
   endfunction
 
+  function automatic string code_list(logic [15:0] codes);
+    string text = "";
+    for (int c = 0; c < 16; c++) begin
+      if (codes[c]) text = (text == "") ? $sformatf("%0d", c) : $sformatf("%s or %0d", text, c);
+    end
+    return text;
+  endfunction
+
   function automatic void check_intent(rre_request r, logic [3:0] code);
     if (r == null || r.from_hub) return;
     if (intent[r.port].exists(r.tag)) begin
-      if (int'(code) != intent[r.port][r.tag]) begin
-        fail($sformatf("link_rsp%0d: page %h peer %0d got code %0d, the test expects %0d",
-                       r.port, r.page, r.peer, code, intent[r.port][r.tag]));
+      if (!intent[r.port][r.tag][code]) begin
+        fail($sformatf("link_rsp%0d: page %h peer %0d got code %0d, the test expects %s",
+                       r.port, r.page, r.peer, code, code_list(intent[r.port][r.tag])));
       end
       intent[r.port].delete(r.tag);
     end
+  endfunction
+
+  // A REPLICA must not complete while a REPLICA_GRANT of its page to its peer, for a request accepted
+  // before its own, is still outstanding. A handshake in the same edge counts as too late, because the
+  // link layer cannot order the two ports within an edge.
+  function automatic void check_replica_order(rre_request g);
+    foreach (replica_log[i]) begin
+      if (replica_log[i].page == g.page && replica_log[i].peer == g.peer && replica_log[i].accepted > g.accepted) begin
+        fail($sformatf("link_rsp%0d: REPLICA_GRANT of page %h to peer %0d, accepted at edge %0d, completed at edge %0d after the REPLICA for a read accepted at edge %0d completed at edge %0d",
+                       g.port, g.page, g.peer, g.accepted, cycle, replica_log[i].accepted, replica_log[i].edge_at));
+      end
+    end
+  endfunction
+
+  // Records older than every open request can no longer meet an earlier grant.
+  function automatic void prune_replica_log();
+    longint oldest = cycle;
+    for (int port = 0; port < 2; port++) begin
+      rre_request open_requests [logic [15:0]] = model.link_open[port];
+      foreach (open_requests[tag]) if (open_requests[tag].accepted < oldest) oldest = open_requests[tag].accepted;
+    end
+    for (int i = replica_log.size() - 1; i >= 0; i--) if (replica_log[i].accepted <= oldest) replica_log.delete(i);
   endfunction
 
   function automatic void log_event(ref event_rec_t log_queue[$], input logic [31:0] page, input int source, input logic [3:0] code,
@@ -618,6 +661,8 @@ module methone_rre_tb;
 
   function automatic void observe_core();
     rre_request r;
+    rre_request granted [$];
+    for (int k = 0; k < 2; k++) model.note_offer(k, snk_valid_now[k] === 1'b1, snk_ready_now[k] === 1'b1, snk_data_now[k]);
     for (int source = 0; source < 3; source++) begin
       if (src_busy[source] && src_ready_now[source] === 1'b1) begin
         last_progress = cycle;
@@ -627,6 +672,7 @@ module methone_rre_tb;
           if (edge_logging) hub_accept_edges.push_back(cycle);
         end else begin
           r = model.accept_link(source, src_item[source], cycle);
+          if (r.kind == KIND_UNKNOWN) unknown_accepts++;
           if (counting) link_accepts++;
           if (edge_logging) link_accept_edges.push_back(cycle);
         end
@@ -661,8 +707,14 @@ module methone_rre_tb;
         check_intent(r, snk_data_now[k][3:0]);
         unlock(r);
         log_event(done_log, snk_data_now[k][63:32], k, snk_data_now[k][3:0], snk_data_now[k][31:16]);
+        if (r != null && r.kind == KIND_READ && snk_data_now[k][3:0] == RSP_REPLICA) begin
+          replica_log.push_back('{page: r.page, peer: r.peer, accepted: r.accepted, edge_at: cycle});
+        end
+        if (r != null && r.kind == KIND_READ && snk_data_now[k][3:0] == RSP_REPLICA_GRANT) granted.push_back(r);
       end
     end
+    foreach (granted[i]) check_replica_order(granted[i]);
+    if (replica_log.size() > 256) prune_replica_log();
     if (snk_valid_now[REL] === 1'b1 && snk_ready_now[REL]) begin
       last_progress = cycle;
       if (trace) $display("%0d hub_release %h", cycle, hub_release_data);
@@ -816,14 +868,16 @@ module methone_rre_tb;
   endfunction
 
   // DIRECTED REQUESTS
-  function automatic void send_link(int port, logic [3:0] opcode, logic [2:0] peer, logic [31:0] page, int expect_code = -1);
+  function automatic void send_link(int port, logic [3:0] opcode, logic [2:0] peer, logic [31:0] page, int expect_code = -1,
+                                    int also_code = -1);
     logic [15:0] tag = take_tag(port);
     queue_push(port, link_header(opcode, peer, page, tag));
-    if (expect_code >= 0) intent[port][tag] = expect_code;
+    if (expect_code >= 0) intent[port][tag] = 16'(1) << expect_code;
+    if (also_code >= 0) intent[port][tag][also_code] = 1'b1;
   endfunction
 
-  function automatic void send_read(int port, logic [2:0] peer, logic [31:0] page, int expect_code = -1);
-    send_link(port, OP_READ, peer, page, expect_code);
+  function automatic void send_read(int port, logic [2:0] peer, logic [31:0] page, int expect_code = -1, int also_code = -1);
+    send_link(port, OP_READ, peer, page, expect_code, also_code);
   endfunction
 
   function automatic void send_write(int port, logic [2:0] peer, logic [31:0] page);
@@ -1118,15 +1172,31 @@ module methone_rre_tb;
       end
     endtask
 
+    // Registers. A write answers the register's value after the access. An acknowledgment dropped or an
+    // unknown opcode taken during the access may show in ERROR and STRAY_ACKS behind a clearing write.
+    function automatic bit answer_fits(logic [7:0] addr, logic [15:0] value, logic [15:0] expected, int strays, int unknowns);
+      logic [15:0] late = {14'h0, unknowns != 0, strays != 0};
+      if (value === expected) return 1'b1;
+      if (addr == REG_ERROR) return (value & ~(expected | late)) == 16'h0 && (value & expected) == expected;
+      if (addr == REG_STRAY_ACKS) return expected == 16'h0 && int'(value) <= strays;
+      return 1'b0;
+    endfunction
+
     task automatic reg_write(logic [7:0] addr, logic [15:0] data);
       bit ok;
       logic [15:0] value;
+      logic [15:0] expected;
+      int strays = model.stray_seen;
+      int unknowns = unknown_accepts;
       reg_access(1'b1, addr, data, ok, value);
-      if (!ok) fail($sformatf("ring: write of %h to register %h answered ERROR", data, addr));
-      else if (value !== data && value !== (data & model.reg_mask(addr))) begin
-        fail($sformatf("ring: write of %h to register %h answered data %h", data, addr, value));
-      end
       model.reg_write(addr, data);
+      if (!model.reg_read(addr, core_init, droop_expected, sensor_code_now(), expected)) begin
+        fail($sformatf("bench: write to unmapped register %h", addr));
+      end else if (!ok) begin
+        fail($sformatf("ring: write of %h to register %h answered ERROR", data, addr));
+      end else if (!answer_fits(addr, value, expected, model.stray_seen - strays, unknown_accepts - unknowns)) begin
+        fail($sformatf("ring: write of %h to register %h answered data %h, expected %h", data, addr, value, expected));
+      end
       if (addr == REG_SENSOR_CFG) check_sensor_pins();
     endtask
 
@@ -2057,8 +2127,10 @@ module methone_rre_tb;
       for (int s = 0; s < 8; s++) begin
         page = page_in_empty_set(s);
         other = fresh_in_set(page);
+        // Ordering, grant before replica: the grant just ahead can still be outstanding at the second
+        // read's decision, which then answers READ_HOME.
         send_read(LINK0, 3'd1, page, RSP_REPLICA_GRANT);
-        send_read(LINK0, 3'd1, page, RSP_REPLICA);
+        send_read(LINK0, 3'd1, page, RSP_REPLICA, RSP_READ_HOME);
         send_read(LINK0, 3'd2, other, RSP_REPLICA_GRANT);
         send_read(LINK0, 3'd2, page, RSP_REPLICA_GRANT);
         quiet();
@@ -2939,6 +3011,233 @@ module methone_rre_tb;
       junk_bits = 1'b0;
     endtask
 
+    // TEST: REGISTER WRITES
+    // Each write goes alone with hops 0, and its answer must be exactly the response header and the
+    // register's value after the access.
+    task automatic write_answer(logic [7:0] addr, logic [15:0] data, logic [15:0] expected);
+      logic [15:0] request = {4'h0, 1'b1, 1'b0, 2'b00, addr};
+      logic [15:0] header;
+      logic [15:0] value;
+      ring_packet(request, data, header, value);
+      if (header !== (request | 16'h0400) || value !== expected) begin
+        fail($sformatf("register_writes: write of %h to register %h answered %h %h, expected %h %h", data, addr, header, value,
+                       request | 16'h0400, expected));
+      end
+      model.reg_write(addr, data);
+      if (model.reg_is_core(addr)) core_accesses++;
+    endtask
+
+    task automatic raise_errors(int strays);
+      send_link(LINK0, 4'd9, 3'd1, fresh_page(), RSP_ERROR);
+      for (int i = 0; i < strays; i++) ack_inject.push_back({4'h0, model.epoch, 3'd1, 4'd3, 3'd2, fresh_page(2)});
+      quiet();
+      if (!model.error_unknown || !model.error_stray || model.stray_acks != strays) begin
+        fail($sformatf("bench: ERROR holds %0d%0d and STRAY_ACKS %0d before the writes, expected 11 and %0d", model.error_unknown,
+                       model.error_stray, model.stray_acks, strays));
+      end
+      reg_check(REG_ERROR);
+      reg_check(REG_STRAY_ACKS);
+    endtask
+
+    task automatic test_register_writes();
+      logic [7:0] mapped [10] = '{REG_ID, REG_SENSOR_CFG, REG_SENSOR_CODE, REG_RESET_EPOCH, REG_THRESHOLD, REG_AGE_INTERVAL,
+                                  REG_DROOP_HOLD, REG_STATUS, REG_ERROR, REG_STRAY_ACKS};
+      $display("register_writes: a write answers the register's value after the access, every mapped register");
+      sensor_stim_pkg::code = 12'h5A3;
+      power_on();
+      ring_ready_pct = 100;
+      raise_errors(5);
+
+      write_answer(REG_ID, 16'h1111, ID_VALUE);
+      write_answer(REG_SENSOR_CFG, 16'h20CB, 16'h00CB);
+      check_sensor_pins();
+      write_answer(REG_SENSOR_CODE, 16'hFFFF, {4'h0, sensor_stim_pkg::code});
+      write_answer(REG_RESET_EPOCH, 16'hFFFF, {14'h0, model.ring_epoch});
+      write_answer(REG_THRESHOLD, 16'h01FF, 16'h00FF);
+      write_answer(REG_AGE_INTERVAL, 16'h8421, 16'h8421);
+      write_answer(REG_DROOP_HOLD, 16'hC363, 16'h0063);
+      write_answer(REG_STATUS, 16'hFFFF, 16'h0001);
+      write_answer(REG_ERROR, 16'h0003, 16'h0000);
+      write_answer(REG_STRAY_ACKS, 16'h0055, 16'h0000);
+      foreach (mapped[i]) reg_check(mapped[i]);
+
+      $display("register_writes: ERROR clears only the bits written with 1");
+      raise_errors(1);
+      write_answer(REG_ERROR, 16'h0001, 16'h0002);
+      write_answer(REG_ERROR, 16'h0000, 16'h0002);
+      write_answer(REG_ERROR, 16'hFFFE, 16'h0000);
+      write_answer(REG_AGE_INTERVAL, 16'h0000, 16'h0000);
+      write_answer(REG_THRESHOLD, 16'hFF04, 16'h0004);
+      foreach (mapped[i]) reg_check(mapped[i]);
+    endtask
+
+    // TEST: REPLICA ORDER
+    task automatic wait_offered(int port, logic [31:0] page, logic [3:0] code, int limit);
+      int waited = 0;
+      while (!(snk_valid_now[port] === 1'b1 && snk_data_now[port][63:32] == page && snk_data_now[port][3:0] == code)) begin
+        step(1);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("replica_order: no code %0d of page %h offered at %s within %0d edges", code, page, sink_name(port), limit));
+          return;
+        end
+      end
+    endtask
+
+    function automatic void check_grant_waits(int port, logic [31:0] page);
+      if (done_edge(page, port) >= 0 || snk_valid_now[port] !== 1'b1 || snk_data_now[port][63:32] != page ||
+          snk_data_now[port][3:0] != RSP_REPLICA_GRANT) begin
+        fail($sformatf("replica_order: REPLICA_GRANT of page %h no longer waits at %s", page, sink_name(port)));
+      end
+    endfunction
+
+    task automatic test_replica_order();
+      logic [31:0] page = 32'h00AB_C123;
+      logic [31:0] shared;
+      logic [31:0] neighbour;
+      logic [31:0] elsewhere;
+      longint first_accept;
+      longint grant_edge;
+      $display("replica_order: a peer's second read of a page behind its held REPLICA_GRANT answers READ_HOME");
+      power_on();
+      configure(1, 0);
+      sinks(READY_ALWAYS);
+      clear_logs();
+
+      // Second read twelve edges after the first
+      ready_mode[RSP1] = READY_LOW;
+      step(1);
+      send_read(LINK1, 3'd3, page, RSP_REPLICA_GRANT);
+      step(12);
+      send_read(LINK0, 3'd3, page, RSP_READ_HOME);
+      wait_answered(LINK0, 300);
+      first_accept = last_accept_edge[LINK1];
+      if (last_accept_edge[LINK0] - first_accept != 12) begin
+        fail($sformatf("bench: reads of page %h accepted at edges %0d and %0d, not 12 apart", page, first_accept,
+                       last_accept_edge[LINK0]));
+      end
+      $display("replica_order: second read accepted %0d edges after the first, answered at edge %0d", last_accept_edge[LINK0] - first_accept,
+               done_edge(page, LINK0));
+      check_grant_waits(RSP1, page);
+
+      // Grant, then a third read
+      step(20);
+      ready_mode[RSP1] = READY_ALWAYS;
+      wait_answered(LINK1, 100);
+      grant_edge = done_edge(page, LINK1);
+      send_read(LINK0, 3'd3, page, RSP_REPLICA);
+      wait_answered(LINK0, 300);
+      if (grant_edge < 0 || last_accept_edge[LINK0] <= grant_edge) begin
+        fail($sformatf("replica_order: third read of page %h accepted at edge %0d, grant completed at edge %0d", page,
+                       last_accept_edge[LINK0], grant_edge));
+      end
+      quiet();
+
+      $display("replica_order: the mirror case, and the peer's other pages while its grant is held");
+      shared = fresh_page(3);
+      neighbour = fresh_page(3);
+      elsewhere = fresh_page(5);
+      make_shared(shared, 8'h40);
+      make_shared(neighbour, 8'h08);
+      make_shared(elsewhere, 8'h08);
+      clear_logs();
+      ready_mode[RSP0] = READY_LOW;
+      send_read(LINK0, 3'd3, shared, RSP_REPLICA_GRANT);
+      wait_offered(RSP0, shared, RSP_REPLICA_GRANT, 100);
+      send_read(LINK1, 3'd3, shared, RSP_READ_HOME);
+      send_read(LINK1, 3'd3, neighbour, RSP_READ_HOME);
+      send_read(LINK1, 3'd3, elsewhere, RSP_REPLICA);
+      send_read(LINK1, 3'd6, shared, RSP_REPLICA);
+      send_read(LINK1, 3'd3, fresh_page(3), RSP_REPLICA_GRANT);
+      wait_answered(LINK1, 300);
+      check_grant_waits(RSP0, shared);
+      ready_mode[RSP0] = READY_ALWAYS;
+      wait_answered(LINK0, 100);
+      send_read(LINK1, 3'd3, shared, RSP_REPLICA);
+      send_read(LINK1, 3'd3, neighbour, RSP_REPLICA);
+      quiet();
+    endtask
+
+    // TEST: EPOCH AFTER A RING RESET BEHIND A CORE RESET
+    task automatic collapse_epoch(logic [1:0] expected);
+      logic [31:0] page = fresh_page();
+      configure(1, 0);
+      make_shared(page, 8'h12);
+      clear_logs();
+      send_hub(page);
+      quiet();
+      if (inv_count(page) != 2) fail($sformatf("epoch_ring_after_core: %0d invalidations of page %h, expected 2", inv_count(page), page));
+      foreach (inv_log[i]) begin
+        if (inv_log[i].page == page && inv_log[i].data[43:42] != expected) begin
+          fail($sformatf("epoch_ring_after_core: invalidation of page %h peer %0d carries epoch %0d, expected %0d", page,
+                         inv_log[i].peer, inv_log[i].data[43:42], expected));
+        end
+      end
+    endtask
+
+    task automatic test_epoch_ring_after_core();
+      int resets = 0;
+      $display("epoch_ring_after_core: a ring reset 0.7 ns after a core reset alone keeps RESET_EPOCH on the core's copy");
+      power_on();
+      sinks(READY_ALWAYS);
+      do begin
+        core_reset_pulse(4, 1'b0);
+        wait_init();
+        ring_step(3);
+        read_epoch(1'b0);
+        resets++;
+      end while (model.ring_epoch != 2'd1 && resets < 4);
+      if (model.ring_epoch != 2'd1) fail($sformatf("bench: RESET_EPOCH is %0d after %0d core resets", model.ring_epoch, resets));
+
+      // Core reset of four ring periods, released just after a ring edge, then the short ring reset.
+      // SENSOR_CFG shows that the ring side took the short reset.
+      reg_write(REG_SENSOR_CFG, 16'h005C);
+      step(20);
+      @(posedge ring_clk);
+      #(0.1ns);
+      rst_n = 1'b0;
+      repeat (4) @(posedge ring_clk);
+      #(0.1ns);
+      rst_n = 1'b1;
+      #(0.7ns);
+      ring_rst_n = 1'b0;
+      model.ring_reset();
+      #(0.1ns);
+      ring_rst_n = 1'b1;
+      wait_init();
+      ring_step(3);
+      read_epoch(1'b0);
+      reg_check(REG_SENSOR_CFG);
+      collapse_epoch(2'd2);
+
+      core_reset_pulse(4, 1'b0);
+      wait_init();
+      ring_step(3);
+      read_epoch(1'b0);
+      collapse_epoch(2'd3);
+
+      $display("epoch_ring_after_core: a ring reset inside a core reset starts both copies at 0");
+      reg_write(REG_SENSOR_CFG, 16'h00A3);
+      #(period_ns * 0.3 * 1ns);
+      rst_n = 1'b0;
+      ring_step(1);
+      #(1.3ns);
+      ring_rst_n = 1'b0;
+      model.ring_reset();
+      ring_step(2);
+      #(2.9ns);
+      ring_rst_n = 1'b1;
+      ring_step(2);
+      #(0.71ns);
+      rst_n = 1'b1;
+      model.resets_together();
+      wait_init();
+      ring_step(3);
+      read_epoch(1'b0);
+      reg_check(REG_SENSOR_CFG);
+      collapse_epoch(2'd0);
+    endtask
+
     // TEST: RANDOM
     task automatic test_random();
       int phases = 4;
@@ -3033,6 +3332,9 @@ module methone_rre_tb;
       else if (name == "resets") test_resets();
       else if (name == "ring_registers") test_ring_registers();
       else if (name == "unknown_opcodes") test_unknown_opcodes();
+      else if (name == "register_writes") test_register_writes();
+      else if (name == "replica_order") test_replica_order();
+      else if (name == "epoch_ring_after_core") test_epoch_ring_after_core();
       else if (name == "random") test_random();
       else fail($sformatf("unknown test %s", name));
       stop_traffic();

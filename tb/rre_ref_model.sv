@@ -33,6 +33,9 @@ package rre_ref_pkg;
     bit          held_back;        // read refused a grant because a write to its page held an entry
     bit          collapses;
     bit [7:0]    expected_peers;
+    longint      answered = -1;    // clk edge of the response handshake
+    rre_request  grants_ahead[$];  // grants to its peer from its slice, waiting at a port at its acceptance
+    rre_request  candidates[$];    // open reads that may still prove a READ_HOME in place of REPLICA
   endclass
 
   // WRITES AND COLLAPSE OF ONE PAGE
@@ -80,6 +83,11 @@ package rre_ref_pkg;
     bit [31:0]   last_inv_page;
     bit          last_inv_valid;
 
+    // GRANTS TO EACH PEER
+    rre_request  offered [2];                 // REPLICA_GRANT waiting at each link port this edge
+    longint      grant_done_at [8][8];        // last grant handshake by slice and peer
+    rre_request  homes_unproven [$];          // READ_HOME in place of REPLICA, no grant seen yet
+
     // A read is looked up within this many edges of its acceptance while its slice is not congested.
     int          lookup_window = 16;
 
@@ -95,6 +103,7 @@ package rre_ref_pkg;
     int          stray_seen;
     int          unknown_done;
     int          ties;
+    int          homes_for_replica;
 
     function new();
       errors = 0;
@@ -137,6 +146,10 @@ package rre_ref_pkg;
       collapse_page.delete();
       heads_due.delete();
       last_inv_valid = 1'b0;
+      settle_homes_at_reset();
+      offered[0] = null;
+      offered[1] = null;
+      foreach (grant_done_at[s, p]) grant_done_at[s][p] = -1;
       ring_epoch = ring_epoch + 2'd1;
       epoch = ring_epoch;
     endfunction
@@ -151,6 +164,12 @@ package rre_ref_pkg;
     function void learn_epoch(logic [1:0] value);
       ring_epoch = value;
       epoch = value;
+    endfunction
+
+    // Resets, resets that overlap are taken together. Both copies start again at 0.
+    function void resets_together();
+      ring_epoch = 2'd0;
+      epoch = 2'd0;
     endfunction
 
     // REGISTER ACCESS
@@ -383,6 +402,107 @@ package rre_ref_pkg;
       dir[s][set][dw].sharers[peer] = 1'b1;
     endfunction
 
+    // GRANTS OUTSTANDING
+    // Ordering, grant before replica. While a slice's REPLICA_GRANT to a peer waits for its handshake,
+    // the slice answers that peer's reads of pages it already shares READ_HOME, with no state change.
+    // Decisions are not seen at the ports, so only a grant already waiting at a port when the read was
+    // accepted makes READ_HOME the one answer. A grant that may have been outstanding allows it.
+    function void note_offer(int port, bit valid, bit taken, logic [95:0] data);
+      offered[port] = null;
+      if (valid && !taken && data[3:0] == RSP_REPLICA_GRANT && link_open[port].exists(data[31:16])) begin
+        offered[port] = link_open[port][data[31:16]];
+      end
+    endfunction
+
+    function bit same_slice_peer(rre_request a, rre_request b);
+      return a.peer == b.peer && a.page[2:0] == b.page[2:0];
+    endfunction
+
+    function void note_grants_ahead(rre_request r);
+      for (int port = 0; port < 2; port++) begin
+        if (offered[port] != null && same_slice_peer(offered[port], r)) r.grants_ahead.push_back(offered[port]);
+      end
+    endfunction
+
+    function void check_replica(rre_request r, int port, longint edge_now);
+      foreach (r.grants_ahead[i]) begin
+        rre_request g = r.grants_ahead[i];
+        if (g.answered < 0 || g.answered >= edge_now) begin
+          fail($sformatf("link_rsp%0d: REPLICA of page %h to peer %0d while the REPLICA_GRANT of page %h to that peer, waiting at link_rsp%0d since before the read, had not completed",
+                         port, r.page, r.peer, g.page, g.port));
+        end
+      end
+    endfunction
+
+    // A READ_HOME in place of REPLICA needs a grant from the slice to the peer that was outstanding at
+    // some point between the read's acceptance and its handshake. Reads still open are kept as
+    // candidates, and the answer stays unproven until one of them is answered REPLICA_GRANT.
+    function void claim_home(rre_request r, int port, longint edge_now);
+      homes_for_replica++;
+      replicas--;
+      if (grant_done_at[r.page[2:0]][r.peer] >= r.accepted) return;
+      for (int p = 0; p < 2; p++) begin
+        rre_request open_requests [logic [15:0]] = link_open[p];
+        foreach (open_requests[tag]) begin
+          rre_request y = open_requests[tag];
+          if (y.kind != KIND_READ || !same_slice_peer(y, r) || y.accepted >= edge_now) continue;
+          if (y.codes == (16'(1) << RSP_REPLICA_GRANT)) begin
+            r.candidates.delete();
+            return;
+          end
+          if (y.codes[RSP_REPLICA_GRANT] || y.held_back) r.candidates.push_back(y);
+        end
+      end
+      if (r.candidates.size() == 0) begin
+        fail($sformatf("link_rsp%0d: tag %h page %h peer %0d answered READ_HOME in place of REPLICA with no REPLICA_GRANT of slice %0d to that peer outstanding",
+                       port, r.tag, r.page, r.peer, r.page[2:0]));
+      end else begin
+        homes_unproven.push_back(r);
+      end
+    endfunction
+
+    function void settle_homes(rre_request y, logic [3:0] code);
+      for (int i = homes_unproven.size() - 1; i >= 0; i--) begin
+        rre_request r = homes_unproven[i];
+        bit listed = 1'b0;
+        for (int c = r.candidates.size() - 1; c >= 0; c--) begin
+          if (r.candidates[c] == y) begin
+            r.candidates.delete(c);
+            listed = 1'b1;
+          end
+        end
+        if (listed && code == RSP_REPLICA_GRANT) begin
+          homes_unproven.delete(i);
+        end else if (r.candidates.size() == 0) begin
+          fail($sformatf("link_rsp%0d: tag %h page %h peer %0d answered READ_HOME in place of REPLICA, and no read open then was granted",
+                         r.port, r.tag, r.page, r.peer));
+          homes_unproven.delete(i);
+        end
+      end
+    endfunction
+
+    // Candidates lost to a core reset may have been granted inside the slice.
+    function void settle_homes_at_reset();
+      foreach (homes_unproven[i]) begin
+        rre_request r = homes_unproven[i];
+        bit possible = 1'b0;
+        foreach (r.candidates[c]) if (r.candidates[c].codes[RSP_REPLICA_GRANT]) possible = 1'b1;
+        if (!possible) begin
+          fail($sformatf("link_rsp%0d: tag %h page %h peer %0d answered READ_HOME in place of REPLICA, and no read open then could be granted",
+                         r.port, r.tag, r.page, r.peer));
+        end
+      end
+      homes_unproven.delete();
+    endfunction
+
+    function void finish_checks();
+      foreach (homes_unproven[i]) begin
+        fail($sformatf("link_rsp%0d: tag %h page %h peer %0d answered READ_HOME in place of REPLICA, unproven at the end of the run",
+                       homes_unproven[i].port, homes_unproven[i].tag, homes_unproven[i].page, homes_unproven[i].peer));
+      end
+      homes_unproven.delete();
+    endfunction
+
     // WRITES
     function rre_page page_state(logic [31:0] page);
       if (!pages.exists(page)) begin
@@ -558,6 +678,7 @@ package rre_ref_pkg;
         r.deferred = ($countones(r.codes) > 1);
         if (!r.deferred) read_commit(r.page, r.peer, r.codes[RSP_REPLICA] ? RSP_REPLICA :
                                      r.codes[RSP_REPLICA_GRANT] ? RSP_REPLICA_GRANT : RSP_READ_HOME);
+        if (r.codes[RSP_REPLICA]) note_grants_ahead(r);
       end else if (r.opcode inside {OP_WRITE, OP_WRITE_PARTIAL, OP_ATOMIC}) begin
         r.kind = KIND_WRITE;
         r.codes = 16'(1) << RSP_WRITE_DONE;
@@ -602,6 +723,7 @@ package rre_ref_pkg;
       rre_request r;
       logic [3:0] code = data[3:0];
       logic [15:0] tag = data[31:16];
+      bit replica_home;
       now = edge_now;
       if (data[7:4] != 4'h0 || data[15:11] != 5'h00 || data[95:64] != 32'h0) begin
         fail($sformatf("link_rsp%0d: reserved bits set in %h", port, data));
@@ -612,16 +734,23 @@ package rre_ref_pkg;
       end
       r = link_open[port][tag];
       link_open[port].delete(tag);
+      r.answered = edge_now;
+      // Ordering, grant before replica
+      replica_home = (r.kind == KIND_READ && r.codes == (16'(1) << RSP_REPLICA) && code == RSP_READ_HOME);
       if (data[10:8] != r.peer || data[63:32] != r.page) begin
         fail($sformatf("link_rsp%0d: tag %h carries peer %0d page %h, request had peer %0d page %h",
                        port, tag, data[10:8], data[63:32], r.peer, r.page));
       end
-      if (!r.codes[code]) begin
+      if (!r.codes[code] && !replica_home) begin
         fail($sformatf("link_rsp%0d: tag %h page %h peer %0d opcode %0d answered %0d, expected one of %b",
                        port, tag, r.page, r.peer, r.opcode, code, r.codes));
       end
       if (r.kind == KIND_READ) begin
           reads_done++;
+          if (code == RSP_REPLICA_GRANT) grant_done_at[r.page[2:0]][r.peer] = edge_now;
+          settle_homes(r, code);
+          if (code == RSP_REPLICA && r.codes[code]) check_replica(r, port, edge_now);
+          if (replica_home) claim_home(r, port, edge_now);
           if (r.deferred && r.codes[code]) read_commit(r.page, r.peer, code);
           else if (r.held_back && code == RSP_REPLICA_GRANT && r.codes[code]) grant_commit(r.page, r.peer);
           if (r.suspect && (code == RSP_REPLICA || code == RSP_REPLICA_GRANT)) begin
@@ -770,8 +899,9 @@ package rre_ref_pkg;
     endfunction
 
     function void report(string name);
-      $display("%s: %0d reads (%0d grants, %0d replicas), %0d writes (%0d same-cycle ties), %0d invalidations, %0d acknowledgments, %0d stray, %0d unknown opcodes",
-               name, reads_done, grants, replicas, writes_done, ties, invalidations, valid_acks, stray_seen, unknown_done);
+      $display("%s: %0d reads (%0d grants, %0d replicas, %0d READ_HOME for a replica behind a grant), %0d writes (%0d same-cycle ties), %0d invalidations, %0d acknowledgments, %0d stray, %0d unknown opcodes",
+               name, reads_done, grants, replicas, homes_for_replica, writes_done, ties, invalidations, valid_acks, stray_seen,
+               unknown_done);
     endfunction
 
   endclass
