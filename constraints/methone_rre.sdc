@@ -101,14 +101,17 @@ set_output_delay {*}$core_clock -max $scan_delay $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
 set_input_delay {*}$ring_clock -max $ring_delay $ring_scan_in
 set_input_delay {*}$ring_clock -min 0 $ring_scan_in
+set_output_delay {*}$ring_clock -max $ring_delay $ring_scan_out
+set_output_delay {*}$ring_clock -min 0 $ring_scan_out
 
-# scan_en also reaches the ring side's flops and clock gates, which take it on ring_clk.
-if {$top_mode in {shift flow}} {
+# scan_en also reaches the ring side's flops and clock gates, which take it on ring_clk. The layout
+# takes this budget only on routed wires, where the last hold repair sees it. Given from placement
+# on, it led the clock tree stage's repairs into a congested global route (run r25).
+set scan_enable_on_ring [expr {$top_mode eq "shift" || ($top_mode eq "flow" && [info exists ::wires_routed])}]
+if {$scan_enable_on_ring} {
   set_input_delay {*}$ring_clock -max $ring_delay -add_delay [get_ports scan_en]
   set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
 }
-set_output_delay {*}$ring_clock -max $ring_delay $ring_scan_out
-set_output_delay {*}$ring_clock -min 0 $ring_scan_out
 
 # RESETS
 # The asynchronous resets reach only synchronizer clear pins, and their wires are bounded by the
@@ -127,7 +130,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # scan_en changes at most once per 10 ns shift period, on both clocks. Its paths from either launch
 # into the other clock's registers are held to that period rather than the 1 ns crossing bound.
-if {$top_mode in {shift flow}} {
+if {$scan_enable_on_ring} {
   set_max_delay 10000 -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
   set_max_delay 10000 -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 }

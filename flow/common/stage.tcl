@@ -29,11 +29,18 @@ proc open_netlist {} {
 # budgets count from the tree's mean arrival.
 set tree_stages {cts groute route eco final}
 
+# From the routed database on, ::wires_routed is set as well, for constraints that only the last
+# repairs take.
+set routed_stages {route eco final}
+
 proc open_stage {previous} {
   read_views
   read_db $::build_dir/$previous/$previous.odb
   if {$previous in $::tree_stages} {
     set ::clock_tree_built 1
+  }
+  if {$previous in $::routed_stages} {
+    set ::wires_routed 1
   }
   read_constraints
   if {$previous in $::tree_stages} {
