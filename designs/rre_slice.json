@@ -61,16 +61,13 @@
       "+test=workload",
       "+test=latency",
       "+test=droop",
-      "+test=ordering",
+      "+test=ordering,replica_order",
       "+test=full_table",
       "+test=collapse_release",
       "+test=ack_errors",
-      "+test=resets",
-      "+test=ring_registers",
+      "+test=resets,epoch_ring_after_core",
+      "+test=ring_registers,register_writes",
       "+test=unknown_opcodes",
-      "+test=register_writes",
-      "+test=replica_order",
-      "+test=epoch_ring_after_core",
       "+test=random +seed=1",
       "+test=random +seed=7"
     ]

@@ -1,8 +1,9 @@
 # TESTBENCH
 
 BENCH_BUILD = $(BUILD)/tb
-BENCH_RUNS = workload latency droop ordering full_table collapse_release ack_errors resets ring_registers \
-  unknown_opcodes register_writes replica_order epoch_ring_after_core random:1 random:7
+# The sign-off command takes at most 12 runs, so some runs name two or three tests in turn.
+BENCH_RUNS = workload latency droop ordering,replica_order full_table collapse_release ack_errors resets,epoch_ring_after_core \
+  ring_registers,register_writes unknown_opcodes random:1 random:7
 
 # The sensor's simulation model, where present, replaces its port stub and imports
 # sensor_stim_pkg, so the package is compiled first.

@@ -3357,7 +3357,17 @@ module methone_rre_tb;
     sensor_stim_pkg::code = 12'h000;
     $display("methone_rre_tb: test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
     tests = new();
-    tests.run(test_name);
+    // A run may name several tests, separated by commas, which then follow each other.
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          tests.run(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+    end
     if (src_busy[LINK0] || src_busy[LINK1] || src_busy[HUB]) fail("requests still offered at the end");
     finish_run();
   end
