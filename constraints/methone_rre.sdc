@@ -32,12 +32,8 @@ set_timing_derate -late 1.05
 
 # TEST MODE
 if {$top_mode eq "shift"} {
-  # scan_mode stays at 1 while the chains shift, and scan_en is timed on clk with the other scan
-  # inputs. The ring side's 61 scan enables take it on ring_clk, where a 4 ns budget on clk cannot
-  # meet the 1 ns crossing bound, so they are held at 1 as in the shift itself. The layout times
-  # them on ring_clk instead (SCAN PORTS).
+  # scan_mode stays at 1 while the chains shift, and scan_en is timed on the shift clocks below.
   set_case_analysis 1 [get_ports scan_mode]
-  set_case_analysis 1 [get_pins -of_objects [all_registers -clock ring_clk] -filter "lib_pin_name == SE"]
 } elseif {$top_mode eq "func"} {
   # Functional use holds scan_en and scan_mode at 0.
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
@@ -108,10 +104,10 @@ set_input_delay {*}$ring_clock -min 0 $ring_scan_in
 set_output_delay {*}$ring_clock -max $ring_delay $ring_scan_out
 set_output_delay {*}$ring_clock -min 0 $ring_scan_out
 
-# The layout gives scan_en a budget on ring_clk too, for the ring side's scan flops, and takes it
-# only on routed wires, where the last hold repair sees it. Given from placement on, it led the
-# clock tree stage's repairs into a congested global route (run r25).
-set scan_enable_on_ring [expr {$top_mode eq "flow" && [info exists ::wires_routed]}]
+# scan_en also reaches the ring side's flops and clock gates, which take it on ring_clk. The layout
+# takes this budget only on routed wires, where the last hold repair sees it. Given from placement
+# on, it led the clock tree stage's repairs into a congested global route (run r25).
+set scan_enable_on_ring [expr {$top_mode eq "shift" || ($top_mode eq "flow" && [info exists ::wires_routed])}]
 if {$scan_enable_on_ring} {
   set_input_delay {*}$ring_clock -max $ring_delay -add_delay [get_ports scan_en]
   set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
@@ -132,14 +128,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 # Hold has no meaning between unrelated clocks, whose edges take every relative position.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# In the layout scan_en is timed against each register's own clock by its budget on that clock.
-# Its path from the other clock's budget is the same wire judged against the wrong clock.
+# scan_en changes at most once per 10 ns shift period, on both clocks. Its paths from either launch
+# into the other clock's registers are held to that period rather than the 1 ns crossing bound.
 if {$scan_enable_on_ring} {
-  set ring_scan_enables [get_pins -of_objects [all_registers -clock ring_clk] -filter "lib_pin_name == SE"]
-  set core_scan_enables [concat [get_pins -of_objects [all_registers -clock clk] -filter "lib_pin_name == SE"] \
-    [get_pins -hierarchical */u_icg/SE] [get_pins u_slice_*/scan_en]]
-  set_false_path -from [get_clocks clk] -to $ring_scan_enables
-  set_false_path -from [get_clocks ring_clk] -to $core_scan_enables
+  set_max_delay 10000 -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+  set_max_delay 10000 -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 
 # SENSOR
