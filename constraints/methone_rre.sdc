@@ -128,11 +128,14 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 # Hold has no meaning between unrelated clocks, whose edges take every relative position.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# scan_en changes at most once per 10 ns shift period, on both clocks. Its paths from either launch
-# into the other clock's registers are held to that period rather than the 1 ns crossing bound.
+# scan_en is timed against each register's own shift clock by its budget on that clock. Its path
+# from the other clock's budget is the same wire judged against the wrong clock, so it is false.
 if {$scan_enable_on_ring} {
-  set_max_delay 10000 -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-  set_max_delay 10000 -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+  set ring_scan_enables [get_pins -of_objects [all_registers -clock ring_clk] -filter "lib_pin_name == SE"]
+  set core_scan_enables [concat [get_pins -of_objects [all_registers -clock clk] -filter "lib_pin_name == SE"] \
+    [get_pins -hierarchical */u_icg/SE] [get_pins u_slice_*/scan_en]]
+  set_false_path -from [get_clocks clk] -to $ring_scan_enables
+  set_false_path -from [get_clocks ring_clk] -to $core_scan_enables
 }
 
 # SENSOR
