@@ -117,7 +117,7 @@ ir-split:
 # it reads the hierarchy many times faster than the open timer. Reports go to
 # build/verif/flat/CORNER/MODE, and a missing netlist or SPEF fails the run.
 FLAT = $(VERIF)/flat
-FLAT_MODES ?= func shift
+FLAT_MODES ?= func shift shift_enable
 FLAT_TOP_NETLIST ?= $(TOP_BUILD)/final/final.v
 FLAT_TOP_SPEF ?= $(TOP_BUILD)/final/final.spef
 FLAT_SLICE_NETLIST ?= $(SLICE_BUILD)/final/final.v

@@ -19,7 +19,7 @@ proc read_views {} {
 
 # SCAN ENABLE SETUP
 # Setup from scan_en at the 1,111 ps clk period is false, because func mode holds it at 0 and
-# shift mode times it on the 10 ns shift clocks. Hold stays, and it is the same in both modes.
+# it is timed on the 10 ns shift clocks in shift_enable mode. Hold stays, the same in all modes.
 proc leave_scan_enable_setup {} {
   set_false_path -setup -from [get_ports scan_en]
 }
