@@ -16,8 +16,9 @@ $(TOP_VIEW_DIR)/methone_rre.lef: $(TOP_VIEW_DIR)/methone_rre_ss.lib
 # and an integrator's timer has neither. A session of its own for each level and mode reads
 # the final layout, sources the SDC and writes the constraints as the timer holds them.
 MODE_SDC_SCRIPT = scripts/write_mode_sdc.tcl
+# The top also hands off shift_enable, its shift mode with scan_en timed.
 SDC_MODES = func shift
-TOP_MODE_SDCS = $(foreach mode,$(SDC_MODES),$(TOP_VIEW_DIR)/methone_rre_$(mode).sdc)
+TOP_MODE_SDCS = $(foreach mode,$(SDC_MODES) shift_enable,$(TOP_VIEW_DIR)/methone_rre_$(mode).sdc)
 SLICE_MODE_SDCS = $(foreach mode,$(SDC_MODES),$(SLICE_VIEWS)/rre_slice_$(mode).sdc)
 MODE_SDCS = $(TOP_MODE_SDCS) $(SLICE_MODE_SDCS)
 MODE_SDC_CHECKS = $(MODE_SDCS:.sdc=.checked)
@@ -119,6 +120,8 @@ handoff-readback: $(if $(AS_BUILT),,views) $(READBACK_SCRIPT) scripts/handoff_gd
 	@scripts/sdc_warnings.sh $(READBACK)/timing_methone_rre_func.log '^read back '
 	$(call readback,timing_methone_rre_shift,STEP=timing LEVEL=methone_rre MODE=shift)
 	@scripts/sdc_warnings.sh $(READBACK)/timing_methone_rre_shift.log '^read back '
+	$(call readback,timing_methone_rre_shift_enable,STEP=timing LEVEL=methone_rre MODE=shift_enable)
+	@scripts/sdc_warnings.sh $(READBACK)/timing_methone_rre_shift_enable.log '^read back '
 	$(call readback,timing_rre_slice_func,STEP=timing LEVEL=rre_slice MODE=func)
 	@scripts/sdc_warnings.sh $(READBACK)/timing_rre_slice_func.log '^read back '
 	$(call readback,timing_rre_slice_shift,STEP=timing LEVEL=rre_slice MODE=shift)
