@@ -302,7 +302,8 @@ Release 1.1 findings
 --------------------
 
 Two findings on release 1.0 came from measuring its layout and from its
-hand-off. The first stays open.
+hand-off, and six more from checking the working build against the
+interface note and the sign-off settings. U1 and part of U7 stay open.
 
 .. list-table::
    :header-rows: 1
@@ -333,5 +334,52 @@ hand-off. The first stays open.
      - The epoch reload and its assertion ``epoch_copy_static`` are in the
        ring node's RTL, and the hand-off views come from the top's own final
        database.
-     - bench ``resets``, ``ack_errors``; ``make handoff-readback`` on a 1.1
-       build not yet run
+     - bench ``resets``, ``ack_errors``; ``make handoff-readback`` on the
+       layout of run r25
+   * - U3
+     - A register write answers with its own data instead of the register's
+       value after the access (SENSOR_CFG written 0x20CB answers 0x20CB).
+     - medium
+     - Ring and core registers answer the value after the access. The core
+       side takes its answer one edge after the access.
+     - bench ``register_writes``, and the write check of every run
+   * - U4
+     - A peer's second read of a page on the other link port is answered
+       REPLICA and completes before the REPLICA_GRANT that made the peer a
+       sharer.
+     - high
+     - A read by a peer whose grant from that slice has not completed is
+       answered READ_HOME (interface, section Ordering).
+     - bench ``replica_order``, and the grant-before-replica order check of
+       every run
+   * - U5
+     - Each reset reaches the other domain's handshake registers
+       asynchronously through a synchronizer output that steers their D
+       inputs, so a reset inside a setup window can leave a mix of states.
+     - high
+     - ``reset_bridge``, a synchronizer and one plain flop, on both sides of
+       the handshake.
+     - no simulation can show it. The reset sweeps of ``resets`` pass, and
+       the reset crossing's reason names the bridges
+   * - U6
+     - A ring reset 0.7 ns after a core reset alone leaves RESET_EPOCH at 0
+       while invalidations carry 2.
+     - medium
+     - The ring side takes the core's copy again when it sees the core run.
+     - bench ``epoch_ring_after_core``
+   * - U7
+     - Both levels hold ``scan_en`` at 1 by case analysis in shift mode, so
+       no mode times its tree.
+     - medium
+     - The slice's sign-off times ``scan_en`` in shift mode. At the top a
+       mode of its own, ``shift_enable``, times it on ``clk`` for the core's
+       scan enables and on ``ring_clk`` for the ring side's 61. Open: the
+       sign-off command's shift mode still holds it at 1 at the top, because
+       any budget makes a crossing that it wants bounded to 1 ns.
+     - project's flat timing check in ``shift_enable`` (run r25)
+   * - U8
+     - The slice's allowance for its unread ``scan_mode`` gives a reason that
+       is not true (that the top uses it).
+     - low
+     - The reason now says that no logic of the engine reads ``scan_mode``.
+     - sign-off structure check

@@ -649,20 +649,37 @@ slices of 11,738 and 49,464 in the top) against the estimate of about
 Known weaknesses
 ----------------
 
-- Release 1.1's working top (run r24) misses two of the respin's targets
-  after eight layout trials. It places 47,225 cells against at most 47,000,
-  of which 8,143 are hold buffers, most on scan hops, and the count moved by
-  up to 4,500 between trials with no RTL change behind it. Of the 200 worst
-  routed paths, 146 run longer than 1.5 times the distance of their ends
-  plus 20 um. They are led by the loop from the issue register through the
-  credit check back to the issue register: the credit logic of a slice is
-  placed by that slice's credit pin, and the worst such path runs 224.6 um
-  for 39.7 um at +35.0 ps by the slice's own views. A copy of the count's
-  low bits with a next state of its own raised those paths to +66.0 ps in a
-  trial but placed 51,718 cells (run r24). Counting returned credits from a
-  register one edge later would place the count beside the select, but
-  lowered the bench's rate to 1.926 lookups per cycle, under the 1.95
-  required.
+- The top's issue loop stays long. In the layout of run r25, 148 of the 200
+  worst routed paths run longer than 1.5 times the distance of their ends
+  plus 20 um, led by the loop from the issue register through a slice's
+  credit check back to the issue register (``u_ingress/issue_slice[5]`` to
+  ``u_ingress/issue_page[20]``, 217.2 um for 35.5 um at +62.7 ps by the
+  slice's own views). The credit logic of a slice is placed by that slice's
+  credit pin. A copy of the count's low bits with a next state of its own
+  raised those paths to +66.0 ps in a trial but placed 51,718 cells (run
+  r24). Counting returned credits from a register one edge later would place
+  the count beside the select, but lowered the bench's rate to 1.926 lookups
+  per cycle, under the 1.95 required. The top's placed cell count moved by
+  up to 4,500 between layout trials with no RTL change behind it (run r24).
+- A budget for ``scan_en`` on ``ring_clk`` given to the top's layout from
+  placement on led the clock tree stage's repairs into a congested global
+  route (3,687 overflow points against 1, run r25). The layout takes it only
+  on routed wires. We did not find the mechanism.
+- ``scan_en`` feeds scan enables in both clock domains, so any port budget
+  makes its path into the other domain a crossing. The sign-off command wants
+  each crossing bounded to 1 ns, which a 4 ns shift budget cannot meet, so
+  its shift mode at the top holds ``scan_en`` at 1. Only the project's flat
+  timing check times it, in mode ``shift_enable``.
+- The reset bridges resolve a reset that falls inside a setup window in one
+  flop stage, with a full period of the clock (1.11 ns or 10 ns) to settle.
+  Their metastability was not analysed, and no simulation can show the
+  hazard that they remove.
+- The engine draws 175.82 mW at TT on the bench workload (estimate, run
+  r25), over the respin's target of 175.4 mW. The slices' grant hold counts
+  add 0.17 mW each.
+- The slice's setup margin fell from +33.2 ps to +22.2 ps in run r25. The
+  worst path runs from ``lreq_valid`` into the input queues' arrival order,
+  not through the new grant hold counts.
 
 - The link and hub queue banks of the slice capture directly from the slice
   pins and serve as the port registers for the request fields. The two valid

@@ -267,6 +267,18 @@ hold at FF unless noted. Each run has a record beside this file.
      -
      - 0
      - 47,225 cells (39,216 placed)
+   * - r25
+     - 16f7064
+     - both levels, RTL repairs
+     - final, sign-off at both levels with ``--record``: slice PASS, top
+       PASS
+     - +80.10 ps (top, slices by their views), +62.73 ps flat, +22.2 ps
+       (slice)
+     - 0
+     - +5.48 ps (top), +6.23 ps flat, +7.8 ps (slice)
+     - 1 (global route)
+     - 0
+     - 46,022 cells (39,230 placed)
 
 
 Sign-off history

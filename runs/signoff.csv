@@ -3,19 +3,19 @@ methone_rre,bench_droop_stall_cycles,3
 methone_rre,bench_first_inval_after_read_cycles,11
 methone_rre,bench_first_inval_cycles,10
 methone_rre,bench_lookups_per_cycle,1.961
-methone_rre,cell_area_um2,8011.27
+methone_rre,cell_area_um2,7910.52
 methone_rre,core_area_um2,130905
 methone_rre,die_area_um2,132566
 methone_rre,excepted_endpoints,240
 methone_rre,exceptions,10
-methone_rre,hold_slack_ns,0.004712
+methone_rre,hold_slack_ns,0.005475
 methone_rre,max_delays_ns,1
 methone_rre,period_ns,1.111
-methone_rre,power_mw,174.389
-methone_rre,setup_slack_ns,0.050176
-methone_rre,synth_cells,28952
-methone_rre,timed_endpoints,50816
-methone_rre,wire_length_um,976227
+methone_rre,power_mw,175.815
+methone_rre,setup_slack_ns,0.080101
+methone_rre,synth_cells,29005
+methone_rre,timed_endpoints,50824
+methone_rre,wire_length_um,970936
 methone_rre_epoch_reload,bench_droop_stall_cycles,3
 methone_rre_epoch_reload,bench_first_inval_after_read_cycles,10
 methone_rre_epoch_reload,bench_first_inval_cycles,9
@@ -37,15 +37,15 @@ rre_slice,bench_droop_stall_cycles,3
 rre_slice,bench_first_inval_after_read_cycles,11
 rre_slice,bench_first_inval_cycles,10
 rre_slice,bench_lookups_per_cycle,1.961
-rre_slice,cell_area_um2,1901.03
+rre_slice,cell_area_um2,1994.19
 rre_slice,core_area_um2,5384.1
 rre_slice,die_area_um2,9562.61
 rre_slice,excepted_endpoints,0
 rre_slice,exceptions,2
-rre_slice,hold_slack_ns,0.008559
+rre_slice,hold_slack_ns,0.007775
 rre_slice,period_ns,1.111
-rre_slice,power_mw,20.4595
-rre_slice,setup_slack_ns,0.033209
-rre_slice,synth_cells,8225
-rre_slice,timed_endpoints,12386
-rre_slice,wire_length_um,73902.9
+rre_slice,power_mw,20.6284
+rre_slice,setup_slack_ns,0.022167
+rre_slice,synth_cells,8717
+rre_slice,timed_endpoints,15839
+rre_slice,wire_length_um,75697
