@@ -219,6 +219,12 @@ final databases. Every file was read back (abstracts, the top's DEF, the
 timing views, each level's SDC by mode with the top's new
 ``methone_rre_shift_enable.sdc``, and the top GDS).
 
+``make ir-split`` on both levels' reports: VDD 0.31% in the slice plus
+0.67% in the top, 0.98% of the 3% allowed; VSS 1.00%; VDD_SENSOR 0.38%.
+
+CI from a fresh clone of commit 16f7064 with an empty HOME and an
+environment holding only ``PATH`` passed (10 passed, 0 failed, 550 s).
+
 Not checked
 -----------
 
