@@ -1,5 +1,5 @@
 r25 Four RTL repairs and scan_en in shift mode, both levels laid out again
-=========================================================================
+==========================================================================
 
 Four faults of the RTL were found against the interface note, and two
 sign-off settings said more than they did. This run repairs them, lays out
