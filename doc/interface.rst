@@ -597,10 +597,10 @@ A ring reset alone reloads the ring side's epoch from the core's copy, so
 RESET_EPOCH reads the core's copy and the next core reset advances past it.
 Resets that overlap in time are taken together, and they start the epoch at 0,
 as power-on does, except that a ring reset that begins within one ``ring_clk``
-period before ``rst_n`` rises may be taken either way. A core reset that
-begins within two ``ring_clk`` periods after ``ring_rst_n`` rises may also be
-taken either way. From the fourth ``ring_clk`` edge after the later of the two
-releases, RESET_EPOCH equals the core's copy.
+period before or after ``rst_n`` rises may be taken either way. A core reset
+that begins within two ``ring_clk`` periods after ``ring_rst_n`` rises may also
+be taken either way. From the fourth ``ring_clk`` edge after the later of the
+two releases, RESET_EPOCH equals the core's copy.
 
 The ring-to-core handshake survives either reset alone without a phantom or
 repeated access. No port accepts a transfer while the logic behind it is in
