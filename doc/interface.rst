@@ -435,7 +435,8 @@ When the droop alarm of the sensor rises, no link request is accepted after
 the sixth rising edge of ``clk`` that follows. The alarm must stay high for at
 least two ``clk`` periods (2.2 ns) to be seen. Hub notices are not stalled.
 The stall lasts while the synchronized alarm is high and for DROOP_HOLD cycles
-after it falls.
+after it falls. A core reset ends the stall, with the DROOP_HOLD cycles that
+remain, so STATUS shows no stall after the reset while the alarm stays low.
 
 Each slice takes one lookup every two cycles. Over uniformly interleaved
 pages, with all outputs ready, the engine can therefore take up to two

@@ -1538,6 +1538,44 @@ module methone_rre_tb;
       reg_check(REG_STATUS);
       $display("FIGURE droop_stall_cycles %0d", worst);
       if (worst > 6) fail($sformatf("link request accepted %0d edges after the alarm rose, limit 6", worst));
+      droop_hold_across_core_reset();
+    endtask
+
+    // A core reset returns the stall to reset, the DROOP_HOLD cycles that remain included. The alarm
+    // falls with DROOP_HOLD 255, and the core reset comes while STATUS still shows the stall. From the
+    // release until the slices are initialized, no STATUS read may show it, since the alarm stays low.
+    task automatic droop_hold_across_core_reset();
+      bit ok;
+      logic [15:0] value;
+      longint fall;
+      longint release_at;
+      int reads = 0;
+      $display("droop: a core reset during the DROOP_HOLD cycles ends the stall");
+      reg_write(REG_DROOP_HOLD, 16'd255);
+      sensor_stim_pkg::droop_alarm = 1'b1;
+      step(20);
+      sensor_stim_pkg::droop_alarm = 1'b0;
+      fall = cycle;
+      step(4);
+      droop_expected = 1'b1;
+      reg_check(REG_STATUS);
+      droop_expected = 1'b0;
+      if (cycle - fall > 200) fail($sformatf("droop: STATUS read took until %0d edges after the fall", cycle - fall));
+      core_reset_pulse(3, 1'b0);
+      release_at = cycle;
+      while (!core_init && cycle < release_at + 400) begin
+        reg_access(1'b0, REG_STATUS, 16'h0, ok, value);
+        if (ok) begin
+          reads++;
+          if (value[1]) fail($sformatf("droop: STATUS %h shows the stall %0d edges after the core reset, with the alarm low",
+                                       value, cycle - release_at));
+        end
+      end
+      $display("droop: %0d STATUS reads answered in the %0d edges after the core reset", reads, cycle - release_at);
+      if (reads == 0) fail("droop: no STATUS read answered in the 400 edges after the core reset");
+      wait_init();
+      quiet();
+      check_core_regs();
     endtask
 
     // TEST: ORDERING
